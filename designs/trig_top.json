@@ -1,0 +1,48 @@
+{
+  "top": "trig_top",
+  "files": [
+    "rtl/trig_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sample_input.sv",
+    "rtl/slot_pointer.sv",
+    "rtl/lane_history.sv",
+    "rtl/lane_boxcar.sv",
+    "rtl/rate_loop.sv",
+    "rtl/hit_vector.sv",
+    "rtl/pixel_stripe.sv",
+    "rtl/reg_port.sv",
+    "rtl/reg_bank.sv",
+    "rtl/ring_sram.sv",
+    "rtl/stripe_buffer.sv",
+    "rtl/track_matcher.sv",
+    "rtl/match_select.sv",
+    "rtl/trigger_control.sv",
+    "rtl/readout_stream.sv",
+    "rtl/timebase.sv",
+    "rtl/trig_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "port_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "port_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "trig_tb",
+    "files": ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v", "model/trig_model.sv", "tb/trig_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/trig_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/trig_top/config.mk", "sdc": ["constraints/trig_top_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

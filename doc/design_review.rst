@@ -1,0 +1,141 @@
+Saitama-TRIG design review
+==========================
+
+The plan was reviewed before design work, by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan and the
+requirements added cases R2-1 to R2-5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named as in ``designs/trig_top.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Ring addressed by the timestamp: with window 20, ``ts_sync`` moves the
+       timestamp from 50 to 0, expiry re-reads records already subtracted (a
+       zero count wraps to 127) and live records are overwritten before they
+       expire.
+     - high
+     - Ring addressed by a free-running ``ring_period`` that ``ts_sync``
+       never touches; the timestamp is record data only.
+     - bench ``test=window`` (``ts_sync`` at random times, every readout
+       word against the model); assertion in ``stripe_buffer`` that no zero
+       count is decremented
+   * - DR-2
+     - During readout the map still held the track, so the matcher fired a
+       second trigger with the old class and position after the restart.
+     - high
+     - Map and matcher valid bits cleared when the pause begins; a valid bit
+       travels with every matcher stage.
+     - bench ``test=readout`` (one ``trig_valid`` per track, none after
+       restart)
+   * - DR-3
+     - Readout ends in any slot, so recording restarted mid-period; expiry
+       then subtracted unwritten columns or left columns in the map for ever.
+     - high
+     - Recording starts only at a period boundary; expiry is armed after
+       exactly ``W`` whole periods.
+     - bench ``test=window`` (readouts ending in each of the 8 slots, hits in
+       all columns afterwards, no false trigger)
+   * - DR-4
+     - The register file holds random words after power-up or scan; with the
+       sum reset to 0 the sum stays wrong for ever.
+     - high
+     - Fill count per slot: the replaced word and the old sum read as zero
+       for each pixel's first ``BOXCAR_DEPTH`` valid visits, no hit before.
+     - four-state Icarus run (``make fourstate``) and gate-level runs from
+       random starts; every record against the model
+   * - DR-5
+     - A trigger 10 periods after a start with window 96 streamed 96
+       periods, 86 of them stale or random.
+     - medium
+     - Stream ``n = min(W + 1, p - s + 1)`` periods, with ``n`` in the
+       header.
+     - bench ``test=readout`` (triggers 3 and 10 periods after reset and
+       after a restart, SRAM model preset to marked words)
+   * - DR-6
+     - The row did not close: partitions stand at full height, and the row
+       had no width for the centre, the SRAM channels, bays or the south
+       strip.
+     - high
+     - Every member of the row enters the sizing; the larger of the area
+       and row rules sets the outline; the row is reworked before a
+       shortfall is accepted. Not taken: counting routing corridors as
+       keep-outs, because the requirement counts all area left free.
+     - floorplan run with ``scripts/outline`` and ``make check-floorplan``
+   * - DR-7
+     - One long SRAM side carries 40 port-0 inputs on met4, the other
+       ``dout1``; without rows between the SRAMs the capture flops landed
+       150 to 550 um from their pins, over the 27.6 fF limit.
+     - high
+     - A gap with rows at each outer write side, and a shared pair channel
+       with rows for the capture registers.
+     - global-route overflow in the gaps and pairs; electrical check on
+       ``dout1``
+   * - DR-8
+     - Every AND5 output registered in the strip and reduced in the centre
+       made about 800 nets across a cut of about 600 tracks.
+     - high
+     - Positions reduced in place to 72 bits a stripe; latency unchanged.
+     - net count across the S1/centre cut at the first top placement
+   * - DR-9
+     - The west and east edges beside full-height partitions had no room for
+       46 register-port and 38 scan pins, and the north channel over P1 had
+       too few tracks.
+     - high
+     - End bays, and a placed north region over the partitions.
+     - pin placement and global-route overflow over P1 and P2
+   * - DR-10
+     - Partitions flush with the south edge left 320 sample ports with no
+       buffer.
+     - medium
+     - A south strip of two rows under the partitions for the port buffers.
+     - sign-off electrical check on the first placed top
+   * - R2-1
+     - A track completed in column 0 of period ``p``: the pause stopped the
+       writes before column 3, so the readout had a stale word or missed the
+       completing hit; columns 1 to 3 still held period ``p - 8``, outside
+       the eight periods sent.
+     - high
+     - Finish writing period ``p`` after the trigger, then stream periods
+       ``p - n + 1`` to ``p`` with ``n = min(W + 1, p - s + 1)``.
+     - bench ``test=readout`` (trigger in column 0, every record that formed
+       the track in the stream)
+   * - R2-2
+     - The expiry read shared the write's cycle, so an expired column left
+       the map two cycles after the new one entered and a track of hits one
+       window apart fired.
+     - high
+     - Expiry read issued two cycles ahead; new and expired records update
+       the counters on the same edge.
+     - bench ``test=window`` (hits exactly one window apart)
+   * - R2-3
+     - A slot with ``dig_valid`` low shifted the circular history by one, so
+       every sum kept an error until reset.
+     - high
+     - ``dig_slot`` advances every cycle; history, pointer and fill are
+       indexed by slot and change only on valid visits; every record is
+       still written, with invalid pixels as no hit.
+     - bench ``test=invalid``
+   * - R2-4
+     - A port reset during a write cleared address and data while the core
+       could still sample them, writing a wrong value.
+     - high
+     - Address, data and direction held in port registers without reset,
+       reloaded only at the next accepted request; minimum reset lengths
+       stated.
+     - bench ``test=port_reset`` (reset in each cycle of a write, value
+       read back is the old or the new one)
+   * - R2-5
+     - The slope classes had two readings each, and the class codes and
+       anchors were not given.
+     - medium
+     - A table of the eight classes with code, offsets and anchor in the
+       interface note.
+     - bench ``test=classes``
