@@ -147,7 +147,7 @@ Pixel processing
 ----------------
 
 Each pixel has a boxcar sum of its last ``D`` valid samples, where ``D`` is the
-build parameter ``BOXCAR_DEPTH`` of ``pixel_stripe`` (8, readable in the
+build parameter ``BOXCAR_DEPTH`` of ``pixel_stripe`` (6, readable in the
 ``BUILD`` register), a threshold ``thr`` (13 bits, unsigned) and a hit
 counter ``cnt`` (8 bits). The following happens at each visit of a pixel with
 ``dig_valid`` high, in this order:
@@ -441,7 +441,7 @@ acknowledge each cross two synchronizer stages in both directions.
    * - 0x12
      - ``BUILD``
      - ro
-     - 8
+     - 6
      - [3:0] ``BOXCAR_DEPTH``
 
 Registers change in the core at an edge within the transfer that is not
@@ -488,8 +488,11 @@ synchronizers, so that the pins control every asynchronous reset in test.
      - As each alone. They may be asserted and released in any order.
 
 No port accepts a transfer while the logic behind it is in reset. ``cfg_ack``
-stays low while either reset, or the synchronizer of either, is active, and
-``ro_valid`` is low while the core is in reset.
+does not rise while either reset, or the synchronizer of either, is active,
+because both resets clear the port's acknowledge synchronizer. A transfer whose
+``cfg_ack`` rose before a core reset has completed, and its acknowledge stays
+high until the host lowers ``cfg_req``. ``ro_valid`` is low while the core is
+in reset.
 
 Requests that meet
 ------------------
