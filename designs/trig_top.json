@@ -36,7 +36,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=classes", "+test=window", "+test=readout", "+test=registers",
+                 "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=invalid", "+test=rate"]
   },
   "spec": "doc/interface.rst",
   "model": "model/trig_model.sv",
