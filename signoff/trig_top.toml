@@ -8,6 +8,12 @@ odb = "build/trig_top/results/sky130hd/trig_top/base/6_final.odb"
 gds = "build/trig_top/results/sky130hd/trig_top/base/6_final.gds"
 
 [[macro]]
+name = "pixel_stripe"
+lef = "build/pixel_stripe/views/pixel_stripe.lef"
+gds = "build/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.gds"
+lib = { slow = "build/pixel_stripe/views/pixel_stripe_slow.lib", fast = "build/pixel_stripe/views/pixel_stripe_fast.lib" }
+
+[[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
@@ -18,3 +24,7 @@ sdc = ["constraints/trig_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/trig_top_shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_buffer*/u_ram/u_macro/addr0", "u_buffer*/u_ram/u_macro/wmask0", "u_buffer*/u_ram/u_macro/addr1"]
+reason = "the SRAM's 0.04 ns transition limit on address and mask pins is met by no cell at the slow corner; the SDC's 1.5 ns limit holds them"

@@ -1,0 +1,33 @@
+# PARTITION PORT BUDGETS
+# Delays in ns outside the partition, against core_clk at its pins and counted
+# from the mean clock arrival of its registers, which the top's tree matches
+# with its own. Each entry is {min max}. The top checks its side against the
+# same table. Planning figures at the slow corner: a register's clock to
+# output 0.6 ns, a buffered wire on met3 or met4 1.0 ns/mm.
+#
+# dig       top input 5.3, the buffer in the south strip and 200 um to the pin 0.4
+# cfg       register at the top's centre 0.6, up to 2 mm 2.0, fan-out to four
+#           partitions 0.4
+# reset     synchronizer at the north centre 0.6, up to 2 mm 2.0, tree over the
+#           partitions and the top 1.0
+# hit       up to 1.5 mm to the column mask register 1.5, its select and setup
+#           1.0, the rest kept for the top
+# scan      func: the shift budget scaled to the core period
+#           shift: top pin 20.0, up to 3 mm from the east bay 3.0, tree 1.0
+# shift     dig and reset come from the top pins at 20.0 through a buffer or
+#           the reset bypass
+
+set stripe_period(func)  13.333
+set stripe_period(shift) 50.0
+
+set stripe_budget(func,dig)    {0.0 6.0}
+set stripe_budget(func,cfg)    {0.0 3.5}
+set stripe_budget(func,reset)  {0.0 4.0}
+set stripe_budget(func,hit)    {0.0 6.0}
+set stripe_budget(func,scan)   {0.0 6.0}
+
+set stripe_budget(shift,dig)   {0.0 21.0}
+set stripe_budget(shift,cfg)   {0.0 3.5}
+set stripe_budget(shift,reset) {0.0 24.0}
+set stripe_budget(shift,hit)   {0.0 6.0}
+set stripe_budget(shift,scan)  {0.0 24.0}
