@@ -41,7 +41,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/trig_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "pixel_stripe"],
   "platform": "sky130hd",
   "flow": {"config": "flow/trig_top/config.mk", "sdc": ["constraints/trig_top_func.sdc"]},
   "goal": {"figure": "bench_frame_cycles", "claimed": null},

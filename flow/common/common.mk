@@ -9,6 +9,8 @@ SKY130HD_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SKY130HD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(SKY130HD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS)
+# Only the abstract views use the typical corner, which sign-off asks of a block.
+export TYPICAL_LIB_FILES = $(SKY130HD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(TYPICAL_MACRO_LIBS)
 export NUM_CORES = 6
 
 # SYNTHESIS
