@@ -6,3 +6,39 @@ BUILD := $(ROOT)/build
 all: trig_top-place
 
 -include $(wildcard $(ROOT)/flow/*/Makefile.inc)
+
+# FUNCTION
+.PHONY: bench fourstate fourstate-selftest
+bench:
+	signoff run signoff/trig_top.toml --only lock,design,bench -j 8 --out build/signoff/bench
+
+fourstate:
+	scripts/fourstate.sh build/fourstate
+
+# The self-test removes the reset of trig_class in a copy of the RTL and
+# expects the four-state run to fail on it.
+fourstate-selftest:
+	rm -rf build/fourstate-selftest && mkdir -p build/fourstate-selftest/rtl
+	cp rtl/*.sv build/fourstate-selftest/rtl/
+	patch -s -d build/fourstate-selftest -p1 < tests/cases/fourstate_unreset_trig_class.patch
+	if scripts/fourstate.sh build/fourstate-selftest/run build/fourstate-selftest; then \
+	  echo "fourstate self-test FAILED: the run passed an unreset trig_class"; exit 1; \
+	else \
+	  echo "fourstate self-test passed: the run failed the unreset trig_class"; \
+	fi
+
+# CI
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level and the project's own scripts.
+.PHONY: signoff
+signoff: fourstate
+	$(MAKE) -C build/pixel_stripe -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/pixel_stripe/config.mk WORK_HOME=$(BUILD)/pixel_stripe finish
+	signoff run signoff/pixel_stripe.toml -j 8
+	$(MAKE) trig_top-place
+	$(MAKE) -C build/trig_top -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/trig_top/config.mk WORK_HOME=$(BUILD)/trig_top finish
+	signoff run signoff/trig_top.toml -j 8
