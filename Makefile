@@ -42,3 +42,17 @@ signoff: fourstate
 	$(MAKE) trig_top-place
 	$(MAKE) -C build/trig_top -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/trig_top/config.mk WORK_HOME=$(BUILD)/trig_top finish
 	signoff run signoff/trig_top.toml -j 8
+
+# FLOORPLAN CHECK IN CI
+# CI stops the top at its floorplan: macros, pins, keep-outs, channels, grid
+# and layers are all set there, and placement would add most of an hour.
+.PHONY: check-floorplan-ci
+check-floorplan-ci: trig_top-floorplan
+	$(TOP_ORFS) vars
+	CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb $(TOP_CHECK)
+	CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb CHECK_TURN=$(TOP_WORK)/check_turned.odb $(TOP_CHECK)
+	if CHECK_ODB=$(TOP_WORK)/check_turned.odb $(TOP_CHECK); then \
+	  echo "floorplan self-test FAILED: the check passed a turned SRAM"; exit 1; \
+	else \
+	  echo "floorplan self-test passed: the check failed the turned SRAM"; \
+	fi

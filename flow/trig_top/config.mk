@@ -1,0 +1,50 @@
+export DESIGN_NAME = trig_top
+export DESIGN_NICKNAME = trig_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+TOP_DIR := $(PROJECT_ROOT)/flow/trig_top
+TOP_BUILD := $(PROJECT_ROOT)/build/trig_top
+STRIPE_VIEWS := $(PROJECT_ROOT)/build/pixel_stripe/views
+
+# SOURCES
+# The partition enters synthesis as a stub with its ports only, cut from its
+# own netlist: the black box that Yosys makes of its RTL keeps the RTL's
+# parameters, which OpenROAD's netlist reader rejects.
+DESIGN_FILES := $(addprefix $(PROJECT_ROOT)/, \
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/trig_top.json))
+export SYNTH_BLACKBOXES = pixel_stripe
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/pixel_stripe.sv, $(DESIGN_FILES)) $(TOP_BUILD)/pixel_stripe_stub.v
+export SDC_FILE = $(CONSTRAINTS_DIR)/trig_top_flow.sdc
+
+# MACROS
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF = $(TOP_BUILD)/sram/$(SRAM).lef
+SRAM_LIB = $(TOP_BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(wildcard $(STRIPE_VIEWS)/pixel_stripe.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_MACRO_LIBS = $(SRAM_LIB) $(STRIPE_VIEWS)/pixel_stripe_slow.lib
+export FAST_MACRO_LIBS = $(SRAM_LIB) $(STRIPE_VIEWS)/pixel_stripe_fast.lib
+
+# FLOORPLAN
+-include $(TOP_BUILD)/outline.mk
+export DIE_AREA CORE_AREA SOUTH_STRIP NORTH_REGION SRAM_HALO
+export ROW_ATTEMPT ROW_BAY ROW_CHANNEL ROW_GAP ROW_PAIR ROW_CENTRE
+export PARTITION_TARGET_UTILIZATION TOP_TARGET_UTILIZATION
+export PLACE_DENSITY = $(TOP_PLACE_DENSITY)
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+# pdngen drops a met5 strap that comes within about 2 um of an earlier one,
+# so the SRAMs' ring straps keep this distance from the south strip's pair.
+export SRAM_STRAP_CLEARANCE = 3.0
+# Every macro is fixed by the row, so the macro placer only checks them, and
+# its default halo of 40 um would not let a partition fit the core's height.
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# SCAN
+# Chains 0 to 15 are inside the partitions.
+export SCAN_CHAINS = core_clk {16 17 18 19} port_clk {20}
+export SCAN_NOT_LAST = *first_stage*

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] row.tcl]
+place_row
