@@ -37,7 +37,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=classes", "+test=window", "+test=readout", "+test=registers",
-                 "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=invalid", "+test=rate"]
+                 "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=invalid", "+test=rate",
+                 "+test=sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/trig_model.sv",

@@ -187,9 +187,13 @@ module trig_tb;
   longint     core_reset_until = 14;
 
   // INJECTION STATE
-  int         injected [256][8];
+  int         injected [256][BOXCAR_DEPTH];
   int         injected_sum [256];
   int         injected_next [256];
+  bit         target_on = 1'b0;          // drive each pixel's boxcar sum to target_sum
+  int         target_sum [256];
+  int         target_history [256][BOXCAR_DEPTH-1];
+  int         target_next [256];
   longint     release_edge = 0;
   bit         in_core_reset = 1'b0;
 
@@ -222,8 +226,11 @@ module trig_tb;
     for (int p = 0; p < 256; p++) begin
       injected_sum[p] = 0;
       injected_next[p] = 0;
-      for (int k = 0; k < 8; k++)
+      target_next[p] = 0;
+      for (int k = 0; k < BOXCAR_DEPTH; k++)
         injected[p][k] = 0;
+      for (int k = 0; k < BOXCAR_DEPTH - 1; k++)
+        target_history[p][k] = 0;
     end
   endfunction
 
@@ -265,16 +272,23 @@ module trig_tb;
       int row = 8 * (slot % 2) + lane % 8;
       int p = pixel(col, row);
       int value;
-      if (valid && take) begin
+      if (valid && take && target_on) begin
+        int older = 0;
+        for (int k = 0; k < BOXCAR_DEPTH - 1; k++)
+          older += target_history[p][k];
+        value = clamp_sample(target_sum[p] - older);
+        target_history[p][target_next[p]] = value;
+        target_next[p] = (target_next[p] + 1) % (BOXCAR_DEPTH - 1);
+      end else if (valid && take) begin
         int steady = level[p] / 8;
         int rest = injected_sum[p] - injected[p][injected_next[p]];
         int shaped;
         int jitter;
         bit hit = wanted[p] || (noise_hits > 0 && $urandom_range(99999, 0) < noise_hits);
 
-        // A hit sets the pulse sum to the amplitude. Otherwise any sum from
+        // A hit sets the boxcar sum to the amplitude. Otherwise any sum from
         // minus the amplitude to 0 will do, and the sample nearest 0 is
-        // taken, so that old pulses leave no echo eight visits later.
+        // taken, so that old pulses leave no echo in later sums.
         if (hit)
           shaped = amplitude - rest;
         else if (-amplitude - rest > 0)
@@ -288,7 +302,7 @@ module trig_tb;
         shaped = value - steady - jitter;
         injected_sum[p] += shaped - injected[p][injected_next[p]];
         injected[p][injected_next[p]] = shaped;
-        injected_next[p] = (injected_next[p] + 1) % 8;
+        injected_next[p] = (injected_next[p] + 1) % BOXCAR_DEPTH;
       end else if (!core_rst_n || !take) begin
         value = 511;
       end else begin
@@ -1516,6 +1530,214 @@ module trig_tb;
     end
   endtask
 
+  // SWEEP CASES
+  // Plans the track in the first period of a recording, or the next one
+  // while already recording.
+  function automatic longint first_recorded_period();
+    longint restart = (model.last_transfer_edge + 2 + 7) / 8;
+    return (model.state == STOPPED && restart > next_period()) ? restart : next_period();
+  endfunction
+
+  // A pulse needs a clean boxcar, so every pixel of a track gets its pulse
+  // at least seven periods after its last one, or the sum can clip.
+  longint last_pulse [256];
+
+  function automatic longint clean_period(int track_class, int cols [$], int rows [$], longint start);
+    int dcol, drow;
+    foreach (cols[i])
+      for (int k = 0; k < 5; k++) begin
+        offset(track_class, k, dcol, drow);
+        if (last_pulse[pixel(cols[i] + dcol, rows[i] + drow)] + 7 > start)
+          start = last_pulse[pixel(cols[i] + dcol, rows[i] + drow)] + 7;
+      end
+    foreach (cols[i])
+      for (int k = 0; k < 5; k++) begin
+        offset(track_class, k, dcol, drow);
+        last_pulse[pixel(cols[i] + dcol, rows[i] + drow)] = start;
+      end
+    return start;
+  endfunction
+
+  task automatic position_case(int track_class, int col, int row);
+    int fired_before = model.fired.size();
+    int done_before = model.readouts_done;
+    int cols [$] = '{col};
+    int rows [$] = '{row};
+    plan_track(track_class, col, row, clean_period(track_class, cols, rows, first_recorded_period()));
+    wait_trigger(fired_before, 8 * 16);
+    expect_fired(fired_before, track_class, pixel(col, row), $sformatf("class %0d at (%0d,%0d)", track_class, col,
+                                                                       row));
+    wait_readout(done_before);
+  endtask
+
+  // Tracks of one class in one map state, its winner left to the model.
+  task automatic group_case(int track_class, int cols [$], int rows [$], ref int planned_wins, ref int groups);
+    int     fired_before = model.fired.size();
+    int     done_before = model.readouts_done;
+    longint start = clean_period(track_class, cols, rows, first_recorded_period());
+    foreach (cols[i])
+      plan_track(track_class, cols[i], rows[i], start);
+    wait_trigger(fired_before, 8 * 16);
+    groups++;
+    if (model.fired.size() > fired_before && model.fired[fired_before].track_class == track_class)
+      planned_wins++;
+    wait_readout(done_before);
+  endtask
+
+  function automatic int anchor_row(int track_class, int col, int relation, int other);
+    int candidates [$];
+    for (int r = 0; r < camera; r++)
+      if (planner.exists(track_class, col, r) &&
+          (relation == 0 || (relation < 0 && r < other) || (relation > 0 && r > other) || (relation == 2 && r == other)))
+        candidates.push_back(r);
+    return (candidates.size() == 0) ? -1 : candidates[$urandom_range(candidates.size() - 1, 0)];
+  endfunction
+
+  // Every pixel's sum is held at its own target, so the rate loop settles
+  // its threshold at the target and the pixel hits in every other period.
+  // The dense hits give a trigger and a short readout every few periods.
+  task automatic threshold_phases(int phases);
+    target_on = 1'b1;
+    foreach (target_sum[p])
+      target_sum[p] = -100;
+    quiet_write(REG_THR_MIN, 16'd0);
+    quiet_write(REG_THR_MAX, 16'd8191);
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < phases; phase++) begin
+      int interval = (phase == phases - 1) ? 2 : 1;
+      int init = (phase % 2 == 0) ? $urandom_range(6000, 3100) : $urandom_range(400, 0);
+
+      // new targets and a fresh start of the loop
+      quiet_write(REG_CTRL, 16'h0003);
+      quiet_write(REG_THR_INIT, 16'(init));
+      if (phase == phases - 1) begin
+        quiet_write(REG_RATE_INTERVAL, 16'd2);
+        quiet_write(REG_RATE_HIGH, 16'd1);
+      end
+      if (phase == 3) begin
+        quiet_write(REG_THR_MIN, 16'($urandom_range(800, 0)));
+        quiet_write(REG_THR_MAX, 16'($urandom_range(3000, 1000)));
+      end
+      quiet_write(REG_THR_STEP, 16'd128);
+      foreach (target_sum[p])
+        target_sum[p] = ($urandom_range(9, 0) == 0) ? -int'($urandom_range(300, 0)) : $urandom_range(3060, 1);
+      valid_percent = (phase == 2) ? 90 : 100;
+      repeat (8 * 2) @(posedge core_clk);
+      quiet_write(REG_CTRL, 16'h0007);
+
+      // coarse steps to the target, then finer ones
+      repeat (8 * 50 * interval) @(posedge core_clk);
+      quiet_write(REG_THR_STEP, 16'd8);
+      repeat (8 * 20 * interval) @(posedge core_clk);
+      quiet_write(REG_THR_STEP, 16'd1);
+      repeat (8 * 40 * interval) @(posedge core_clk);
+    end
+    valid_percent = 100;
+    quiet_write(REG_CTRL, 16'h0003);
+  endtask
+
+  // TEST: SWEEP
+  // The run goes past timestamp 4096 without a sync pulse. Single positions
+  // fill the time left, so they are a random share of all positions.
+  task automatic test_sweep();
+    int positions = 0;
+    int planned_wins = 0;
+    int groups = 0;
+    int order [$];
+    foreach (last_pulse[p])
+      last_pulse[p] = -100;
+    power_up();
+    ready_percent = 100;
+    quiet_write(REG_RATE_INTERVAL, 16'd1);
+    quiet_write(REG_RATE_HIGH, 16'd0);
+    quiet_write(REG_RATE_LOW, 16'd1);
+    configure(16'h0003, 8, 200);
+
+    // rate loop on every pixel
+    threshold_phases(6);
+    if (model.readouts_done < 100)
+      fail($sformatf("bench: only %0d readouts in the threshold phases", model.readouts_done));
+
+    // back to pulses, with boxcars free of the targets
+    target_on = 1'b0;
+    clear_injection();
+    quiet_write(REG_THR_INIT, 16'd120);
+    repeat (8 * 8) @(posedge core_clk);
+    while (model.state == FINISHING || model.state == READOUT)
+      @(posedge core_clk);
+
+    // stripe pairs at one local column, the right row below, equal and above
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      /*verilator unroll_disable*/
+      for (int left = 0; left < 4; left++) begin
+        /*verilator unroll_disable*/
+        for (int right = left + 1; right < 4; right++) begin
+          /*verilator unroll_disable*/
+          for (int relation = -1; relation <= 1; relation++) begin
+            int local_cols [$];
+            int cols [$];
+            int rows [$];
+            int local_col;
+            int left_row, right_row;
+            for (int l = 0; l < 4; l++)
+              if (anchor_row(k, 4 * left + l, 0, 0) >= 0 && anchor_row(k, 4 * right + l, 0, 0) >= 0)
+                local_cols.push_back(l);
+            if (local_cols.size() == 0)
+              continue;
+            local_col = local_cols[$urandom_range(local_cols.size() - 1, 0)];
+            left_row = anchor_row(k, 4 * left + local_col, 0, 0);
+            right_row = anchor_row(k, 4 * right + local_col, (relation == 0) ? 2 : relation, left_row);
+            if (right_row < 0) begin
+              left_row = anchor_row(k, 4 * left + local_col, -relation, left_row);
+              right_row = anchor_row(k, 4 * right + local_col, (relation == 0) ? 2 : relation, left_row);
+            end
+            if (left_row < 0 || right_row < 0)
+              continue;
+            cols = '{4 * left + local_col, 4 * right + local_col};
+            rows = '{left_row, right_row};
+            group_case(k, cols, rows, planned_wins, groups);
+          end
+        end
+      end
+    end
+
+    // three tracks of a class anywhere
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      int cols [$];
+      int rows [$];
+      for (int i = 0; i < 3; i++) begin
+        int col, row;
+        planner.random_anchor(k, col, row);
+        cols.push_back(col);
+        rows.push_back(row);
+      end
+      group_case(k, cols, rows, planned_wins, groups);
+    end
+
+    // single positions in random order
+    for (int k = 0; k < 8; k++)
+      for (int r = 0; r < camera; r++)
+        for (int c = 0; c < camera; c++)
+          if (planner.exists(k, c, r))
+            order.push_back(256 * k + pixel(c, r));
+    order.shuffle();
+    /*verilator unroll_disable*/
+    foreach (order[i]) begin
+      if (model.timestamp >= 16'd5200)
+        break;
+      position_case(order[i] / 256, order[i] % 16, (order[i] / 16) % 16);
+      positions++;
+    end
+    if (model.timestamp < 16'd4200)
+      fail($sformatf("bench: the sweep ended at timestamp %0d", model.timestamp));
+    if (2 * planned_wins < groups)
+      fail($sformatf("bench: the planned class won only %0d of %0d groups", planned_wins, groups));
+    $display("sweep: %0d groups, %0d won by the planned class, %0d of %0d single positions", groups, planned_wins,
+             positions, order.size());
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_ns;
@@ -1540,6 +1762,7 @@ module trig_tb;
       "both_resets":  test_both_resets();
       "invalid":      test_invalid();
       "rate":         test_rate();
+      "sweep":        test_sweep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
