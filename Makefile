@@ -56,3 +56,21 @@ check-floorplan-ci: trig_top-floorplan
 	else \
 	  echo "floorplan self-test passed: the check failed the turned SRAM"; \
 	fi
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
+# each level, from the routed databases.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	for level in pixel_stripe trig_top; do \
+	  results=$(BUILD)/$$level/results/sky130hd/$$level/base; \
+	  $(MAKE) -C $(BUILD)/$$level -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk \
+	    WORK_HOME=$(BUILD)/$$level generate_abstract || exit 1; \
+	  for ext in gds v spef sdc; do \
+	    cp $$results/6_final.$$ext $(HANDOFF)/$$level.$$ext || exit 1; \
+	  done; \
+	  cp $$results/$$level.lef $(HANDOFF)/ || exit 1; \
+	  cp $$results/$${level}_*.lib $(HANDOFF)/ || exit 1; \
+	done

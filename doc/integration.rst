@@ -1,0 +1,116 @@
+Saitama-TRIG integration notes
+==============================
+
+These notes are for the chip integration team. The block is ``trig_top``, a
+5:1 strip placed between the digitizer (south) and the readout blocks
+(north). Pin functions and protocols are in the interface note.
+
+Outline and edges
+-----------------
+
+The outline follows from the synthesized areas (``scripts/outline.py``, see
+the runs' outline record). The current figure is 4502.48 x 900.32 um, with
+the row rule binding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - clock and budget outside the block (ns, min and max)
+   * - south
+     - ``dig_sample[319:0]`` (stripe ``s`` under partition ``s`` in lane
+       order), ``dig_valid``, ``dig_slot[2:0]``
+     - ``core_clk``, input 0.0 / 5.3
+   * - north
+     - ``trig_valid``, ``trig_class``, ``trig_position``,
+       ``trig_timestamp``, ``ro_valid``, ``ro_data``
+     - ``core_clk``, output 0.0 / 6.0
+   * - north
+     - ``ro_ready``
+     - ``core_clk``, input 0.0 / 6.0
+   * - north, centre
+     - ``core_clk``, ``core_rst_n``
+     - reset asynchronous, bounded to 13.333 ns
+   * - west
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+       ``cfg_rdata``
+     - ``port_clk``, 0.0 / 20.0 both ways
+   * - west
+     - ``port_clk``, ``port_rst_n``
+     - reset asynchronous, bounded to 13.333 ns
+   * - west
+     - ``ts_sync``
+     - ``core_clk``, input 0.0 / 6.7
+   * - east
+     - ``scan_en``, ``scan_mode``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - shift: 0.0 / 20.0 against both clocks at 50 ns
+
+Budgets count from the mean arrival of the block's own registers on each
+clock. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
+loaded with 15 fF in our constraints. The two clocks are asynchronous: the
+block bounds every path between them, and the integration needs no
+constraint between them beyond a clock group of its own.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 13.333 ns, ``port_clk`` 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 50 ns
+
+Chains 0 to 15 are the partitions' (chain ``4*s + i`` is partition ``s``'s
+chain ``i``), 16 to 19 the top's core-domain chains and 20 its ``port_clk``
+chain. Each chain stays in one clock domain.
+
+Partition budgets
+-----------------
+
+All four partitions are one hardened block, ``pixel_stripe``, with P2 and P3
+mirrored about the y axis. Its ports are timed against ``core_clk`` with
+these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func (ns, min and max)
+     - shift (ns, min and max)
+   * - ``dig_*`` inputs
+     - 0.0 / 6.0
+     - 0.0 / 21.0
+   * - ``cfg_*`` inputs
+     - 0.0 / 3.5
+     - 0.0 / 3.5
+   * - ``core_rst_n``
+     - 0.0 / 4.0
+     - 0.0 / 24.0
+   * - ``hit`` outputs
+     - 0.0 / 6.0
+     - 0.0 / 6.0
+   * - ``scan_*``
+     - 0.0 / 6.0
+     - 0.0 / 24.0
+
+The check that all four instances meet these budgets in their placed
+context has not been run yet.
+
+Views
+-----
+
+``make handoff`` collects the GDS, LEF, Liberty (slow, fast, typical),
+netlist, SPEF and SDC of each level into ``build/handoff``. The views exist
+only after routing, which has not closed yet, so no view has been handed
+over. Figures that rest on the SRAM's typical-only Liberty are estimates.

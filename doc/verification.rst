@@ -1,0 +1,87 @@
+Saitama-TRIG verification
+=========================
+
+The testbench ``tb/trig_tb.sv`` drives ``trig_top`` at its pins and compares
+every output with the reference model ``model/trig_model.sv``, which was
+written from the interface note and not from the RTL. It checks every
+``trig_*`` value and the exact cycle of ``trig_valid``, every readout word,
+``ro_valid`` stability, ``cfg_rdata`` and both sides of the four-phase
+handshake. The SRAM is simulated by ``model/sky130_sram_2kbyte_1rw1r_32x512_8.v``,
+our own quiet model of the kit macro, which starts with marked words that no
+real record can equal, so a readout of an unwritten word fails.
+
+Runs
+----
+
+Each run is one entry of the bench in ``designs/trig_top.json``; the sign-off
+command builds the bench with Verilator and runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``test=workload``
+     - valid samples every cycle with noise and injected tracks, ``ro_ready``
+       random, several triggers each with a full readout; gives the frame and
+       latency figures and the activity for power
+   * - ``test=classes``
+     - all eight classes at edges, stripe boundaries and ties; class
+       priority and lowest position; rows 0 to 7 and 8 to 15
+   * - ``test=window``
+     - hits one window apart, ``ts_sync`` at random times, readouts ending in
+       each slot followed by hits in all columns
+   * - ``test=readout``
+     - triggers soon after reset and after restarts (``n`` and marked
+       words), a trigger in column 0, one trigger per recording
+   * - ``test=registers``
+     - every register, reset values, read-only and unmapped addresses
+   * - ``test=core_reset``, ``test=port_reset``, ``test=both_resets``
+     - each reset alone and both, at their minimum length, in mid-traffic,
+       in each cycle of a register write, with an access in the first cycle
+       after each reset ends
+   * - ``test=invalid``
+     - slots with ``dig_valid`` low
+   * - ``test=rate``
+     - threshold steps up and down, with rate registers changed while
+       ``dig_valid`` is low
+   * - ``test=sweep``
+     - every pixel's threshold stepping to its own target, timestamps past
+       4096, two or three tracks of one class in one map state across every
+       stripe pair, and single triggers at 558 of the 1,344 positions
+
+The workload run prints ``FIGURE frame_cycles 8`` and
+``FIGURE trigger_latency_cycles 10`` (limits 8 and 11), measured at the pins.
+
+The four-state run (``make fourstate``, Icarus with the kit's cell models)
+drives a track through both resets and fails on any unknown ``trig_*``,
+``ro_valid``, ``cfg_ack`` or ``cfg_rdata``, and on ``ro_data`` while valid.
+``make fourstate-selftest`` removes the reset of ``trig_class`` in a copy of
+the RTL and expects that run to fail.
+
+Results
+-------
+
+Results of this session, on the RTL at depth 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, sign-off command, all runs
+     - pass (``signoff run signoff/trig_top.toml --only design,bench``)
+   * - bench, runs repeated with seeds 1 to 7
+     - pass
+   * - mutants, ``trig_top``
+     - first draw 25 of 30 (bar 26); after the sweep run, 30 of 30 and 19 of
+       20 in control logic. The survivor is bit 14 of the rate interval
+       count, which needs 131,000 cycles.
+   * - four-state run
+     - pass, 24 triggers and 506 readout words; its self-test fails as
+       intended
+
+Not run yet: coverage, gate-level simulation of the synthesized and final
+netlists, the scan shift simulation (chains are stitched only at the
+partition so far), and the check that every partition instance meets its
+port budgets in place.

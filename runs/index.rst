@@ -1,0 +1,68 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner (ss, 1.60 V, 100 C, 5% derates, 0.4 ns uncertainty), hold at the
+fast corner. Figures before the clock tree use ideal clocks and placement
+parasitics. The SRAM has a typical view only, so any figure on its paths is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - pixel_stripe, depth 8
+     - 3_place
+     - -2.19, then -0.16
+     - -1307, then -5.45
+     - not read
+     - not run
+     - not run
+     - 694.60 x 897.60 um
+   * - r02
+     - pixel_stripe, depth 6
+     - 3_place
+     - -0.07
+     - -3.30
+     - not read
+     - not run
+     - not run
+     - 632.96 x 845.92 um, 55.3%
+   * - r03
+     - pixel_stripe, depth 6
+     - 5_1_grt (stopped in repair)
+     - -0.69 at 4_cts, -1.24 at 5_1
+     - -1045 at 5_1
+     - +0.15 at 4_cts
+     - 0
+     - not run
+     - 632.96 x 845.92 um
+   * - r04
+     - trig_top
+     - outline
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4502.48 x 900.32 um, row binds
+   * - r05
+     - trig_top
+     - 3_place, global route estimate
+     - -0.46
+     - -8.16
+     - +0.122
+     - 77,226
+     - not run
+     - 4502.48 x 900.32 um, top at 34.2% placed
+
+Function runs are recorded in ``doc/verification.rst``.
