@@ -77,11 +77,20 @@ Results of this session, on the RTL at depth 6:
      - first draw 25 of 30 (bar 26); after the sweep run, 30 of 30 and 19 of
        20 in control logic. The survivor is bit 14 of the rate interval
        count, which needs 131,000 cycles.
+   * - mutants, ``pixel_stripe`` (all runs, tested in place as
+       ``dut.u_stripe0`` to ``u_stripe3``)
+     - both draws pass. Survivors: a hit row and ``visit_valid`` that lose
+       their reset, and a hit-row clock gate enable stuck at 1, none of which
+       changes an output in any run.
+   * - coverage, ``trig_top``, all runs together
+     - lines 99.5% (432 of 434), branches 98.6% (204 of 207). Not reached: the
+       port sequencer's fall-back from an unused state code, the reset
+       synchronizer's scan bypass, and the hit counter saturating at 255.
    * - four-state run
      - pass, 24 triggers and 506 readout words; its self-test fails as
        intended
 
-Not run yet: coverage, gate-level simulation of the synthesized and final
+Not run yet: gate-level simulation of the synthesized and final
 netlists, the scan shift simulation (chains are stitched only at the
 partition so far), and the check that every partition instance meets its
 port budgets in place.

@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 # FUNCTION
-step top-bench signoff_step "$out/top-bench" signoff/trig_top.toml --only lock,design,bench,mutants -j 8 --out "$out/signoff/trig_top"
+step top-bench signoff_step "$out/top-bench" signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff/trig_top"
 step stripe-bench signoff_step "$out/stripe-bench" signoff/pixel_stripe.toml --only lock,design,bench,mutants -j 8 --out "$out/signoff/pixel_stripe"
 step fourstate scripts/fourstate.sh "$out/fourstate"
 
