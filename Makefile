@@ -6,6 +6,7 @@ BUILD := $(ROOT)/build
 all: trig_top-place
 
 -include $(wildcard $(ROOT)/flow/*/Makefile.inc)
+include $(ROOT)/scripts/budgets.mk
 
 # FUNCTION
 .PHONY: bench fourstate fourstate-selftest
