@@ -104,8 +104,53 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
      - 0.0 / 6.0
      - 0.0 / 24.0
 
-The check that all four instances meet these budgets in their placed
-context has not been run yet.
+``make check-budgets`` times every port of every instance in the placed top
+against this table. On the first placed top (ideal clocks) 268 of 948 ports
+miss at the slow corner and none at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget (ns)
+     - u_stripe0
+     - u_stripe1
+     - u_stripe2
+     - u_stripe3
+   * - ``dig`` in
+     - 6.0
+     - 8.02
+     - 7.81
+     - 7.53
+     - 7.82
+   * - ``cfg`` in
+     - 3.5
+     - 2.56
+     - 2.75
+     - 4.94
+     - 5.64
+   * - ``core_rst_n`` in
+     - 4.0
+     - 5.26
+     - 4.60
+     - 4.67
+     - 4.71
+   * - ``hit`` out
+     - 6.0
+     - 5.94
+     - 2.68
+     - 4.56
+     - 5.75
+   * - ``scan`` in
+     - 6.0
+     - 8.79
+     - 8.25
+     - 7.00
+     - 6.23
+
+The sample inputs take 2.2 to 2.7 ns from the pin to the partition against
+the 0.4 ns planned, so either the south strip's buffers or the budget must
+change before the tree is built.
 
 Views
 -----
