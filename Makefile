@@ -7,6 +7,7 @@ all: trig_top-place
 
 -include $(wildcard $(ROOT)/flow/*/Makefile.inc)
 include $(ROOT)/scripts/budgets.mk
+-include $(ROOT)/scripts/scan.mk
 
 # FUNCTION
 .PHONY: bench fourstate fourstate-selftest
@@ -37,7 +38,7 @@ ci:
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own scripts.
 .PHONY: signoff
-signoff: fourstate
+signoff: fourstate scan-shift
 	$(MAKE) -C build/pixel_stripe -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/pixel_stripe/config.mk WORK_HOME=$(BUILD)/pixel_stripe finish
 	signoff run signoff/pixel_stripe.toml -j 8
 	$(MAKE) trig_top-place
