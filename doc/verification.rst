@@ -89,8 +89,11 @@ Results of this session, on the RTL at depth 6:
    * - four-state run
      - pass, 24 triggers and 506 readout words; its self-test fails as
        intended
+   * - scan shift (``make scan-shift``), placed databases
+     - all 4 partition chains (1598 to 1599 flops) and all 21 top chains
+       pass, every scan flop on exactly one chain; the self-test's two
+       broken chains fail
 
-Not run yet: gate-level simulation of the synthesized and final
-netlists, the scan shift simulation (chains are stitched only at the
-partition so far), and the check that every partition instance meets its
-port budgets in place.
+Not run yet: gate-level simulation of the synthesized and final netlists,
+and the scan shift simulation on routed databases (only the placed ones
+exist). The scan shift run checks shift alone, not capture.

@@ -39,6 +39,7 @@ and from the testbench on the current commit.
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0, top 77,226 (open) | r03, r05 |
 | partition port budgets, all four instances | one budget per port | 268 of 948 ports miss at the slow corner, none at the fast (open) | check-budgets |
+| scan | full scan, chains in one domain | 21 chains, all shift correctly on the placed netlists | scan-shift |
 | IR drop | 3% static, 1.5% a level | not measured | |
 | partition cells | about 15,000 | 17,253 at depth 6 | r02 |
 | top cells | about 16,000 | 15,435 | r04 |
@@ -59,6 +60,7 @@ Verilator, Icarus Verilog and KLayout, with sky130A under `$PDK_ROOT`.
 | `make outline`, `make trig_top-place` | the top's outline from the synthesized areas, and the top through placement |
 | `make check-floorplan`, `make check-floorplan-selftest` | the floorplan and scan check on the placed top |
 | `make check-budgets`, `make check-budgets-selftest` | every partition port of every instance against its budget |
+| `make scan-shift`, `make scan-shift-selftest` | a pattern through every scan chain of the placed netlists, and its self-test |
 | `make signoff` | every level to GDS and the sign-off command at each (not yet run) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level (needs routed levels) |
 
