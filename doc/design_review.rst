@@ -49,8 +49,8 @@ Bench runs are named as in ``designs/trig_top.json``.
      - high
      - Fill count per slot: the replaced word and the old sum read as zero
        for each pixel's first ``BOXCAR_DEPTH`` valid visits, no hit before.
-     - four-state Icarus run (``make fourstate``) and gate-level runs from
-       random starts; every record against the model
+     - four-state Icarus run (``make fourstate``); every record against the
+       model. Gate-level runs from random starts are not run yet.
    * - DR-5
      - A trigger 10 periods after a start with window 96 streamed 96
        periods, 86 of them stale or random.

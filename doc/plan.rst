@@ -80,7 +80,8 @@ raised until the fill is complete, and the sum is exact from then on without a
 reset of the register file, the sums or the thresholds.
 
 ``BOXCAR_DEPTH`` is the sizing parameter (range 6 to 10). It is set to the value
-whose synthesized partition comes nearest the planned 15,000 cells.
+whose synthesized partition comes nearest the planned 15,000 cells, which is 6
+(17,253 cells, against 19,541 at 8).
 
 Top
 ---
