@@ -43,6 +43,34 @@ shows a setup skew of 2.59 ns.
      - -1045
      - 0
 
+A second session on the same placed database compared the stock tree with
+one built with ``-no_insertion_delay``, which stops the builder from
+balancing the gated branches' insertion delay, both read before any timing
+repair (``build/lead/ctsx``, not a flow stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - setup skew (ns)
+     - WNS before repair (ns)
+     - TNS before repair (ns)
+     - hold WNS (ns)
+   * - stock
+     - 2.60
+     - -3.87
+     - -2577
+     - -0.68
+   * - ``-no_insertion_delay``
+     - 2.12
+     - -3.33
+     - -889
+     - -0.74
+
+The skew stays above 2 ns either way, with about 4 ns of latency at the
+slow corner on the longest branches, so the setting alone does not fix the
+tree.
+
 Not yet done: a tree that taps the gated branches early instead of delaying
 the free registers (our own trunk, or the clock gates placed as sinks with
 their insertion delay), and a second stage in the threshold update, which the
