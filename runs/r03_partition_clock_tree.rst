@@ -46,7 +46,7 @@ shows a setup skew of 2.59 ns.
 A second session on the same placed database compared the stock tree with
 one built with ``-no_insertion_delay``, which stops the builder from
 balancing the gated branches' insertion delay, both read before any timing
-repair (``build/lead/ctsx``, not a flow stage):
+repair, in a scratch session outside the flow:
 
 .. list-table::
    :header-rows: 1
