@@ -17,7 +17,9 @@ is made by `make trig_top-image` (`flow/trig_top/image.py`) and copied here.
 **The design is not signed off.** Both levels are placed at full size on the
 designed floorplan, and the testbench passes with its mutants. Routing,
 GDS, the full sign-off runs and flat timing are still to come; the open items
-are in `signoff/pending`.
+are in `signoff/pending`. That list also notes that the locked cell counts
+(30,000 a partition, 32,000 for the top) are twice the requirements'
+estimates.
 
 ## Targets and results
 
