@@ -5,11 +5,14 @@
 # same table. Planning figures at the slow corner: a register's clock to
 # output 0.6 ns, a buffered wire on met3 or met4 1.0 ns/mm.
 #
-# dig       top input 5.3, the buffer in the south strip and 200 um to the pin 0.4
-# cfg       register at the top's centre 0.6, up to 2 mm 2.0, fan-out to four
-#           partitions 0.4
-# reset     synchronizer at the north centre 0.6, up to 2 mm 2.0, tree over the
-#           partitions and the top 1.0
+# dig       top input 5.3, the buffers in the south strip and up to 800 um
+#           along it to the pin 3.2; the partition's input register sits at
+#           its pins and needs under 1 ns of the rest
+# cfg       register at the top's centre 0.6, up to 2.5 mm 3.0, fan-out to four
+#           partitions 0.6, and margin; the partition registers its cfg pins
+# reset     synchronizer at the north centre 0.6, up to 2.5 mm 3.0, tree over
+#           the partitions and the top 1.4; the partition's own reset tree
+#           reaches a few hundred registers
 # hit       up to 1.5 mm to the column mask register 1.5, its select and setup
 #           1.0, the rest kept for the top
 # scan      func: the shift budget scaled to the core period
@@ -20,14 +23,14 @@
 set stripe_period(func)  13.333
 set stripe_period(shift) 50.0
 
-set stripe_budget(func,dig)    {0.0 6.0}
-set stripe_budget(func,cfg)    {0.0 3.5}
-set stripe_budget(func,reset)  {0.0 4.0}
+set stripe_budget(func,dig)    {0.0 8.5}
+set stripe_budget(func,cfg)    {0.0 9.0}
+set stripe_budget(func,reset)  {0.0 6.0}
 set stripe_budget(func,hit)    {0.0 6.0}
 set stripe_budget(func,scan)   {0.0 6.0}
 
 set stripe_budget(shift,dig)   {0.0 21.0}
-set stripe_budget(shift,cfg)   {0.0 3.5}
+set stripe_budget(shift,cfg)   {0.0 9.0}
 set stripe_budget(shift,reset) {0.0 24.0}
 set stripe_budget(shift,hit)   {0.0 6.0}
 set stripe_budget(shift,scan)  {0.0 24.0}

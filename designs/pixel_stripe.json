@@ -4,6 +4,7 @@
     "rtl/trig_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sample_input.sv",
+    "rtl/config_input.sv",
     "rtl/slot_pointer.sv",
     "rtl/lane_history.sv",
     "rtl/lane_boxcar.sv",

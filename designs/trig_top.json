@@ -6,6 +6,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/sample_input.sv",
+    "rtl/config_input.sv",
     "rtl/slot_pointer.sv",
     "rtl/lane_history.sv",
     "rtl/lane_boxcar.sv",

@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  sky130_fd_sc_hd__sdlclkp_1 u_gate (
+  sky130_fd_sc_hd__sdlclkp_4 u_gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),

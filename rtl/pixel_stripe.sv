@@ -39,6 +39,14 @@ module pixel_stripe #(
   logic                            visit_done;
   logic [7:0][SUM_WIDTH-1:0]       visit_sum;
   logic [7:0]                      lane_hit;
+  logic                            rate_enable;
+  logic [15:0]                     rate_interval;
+  logic [7:0]                      rate_low;
+  logic [7:0]                      rate_high;
+  logic [12:0]                     thr_init;
+  logic [12:0]                     thr_min;
+  logic [12:0]                     thr_max;
+  logic [7:0]                      thr_step;
 
   assign scan_out = '0;
 
@@ -52,6 +60,29 @@ module pixel_stripe #(
     .sample     (sample),
     .valid      (valid),
     .slot       (slot)
+  );
+
+  // The configuration crosses the die from the register bank, so it is
+  // registered at the partition's pins and reaches the rate loop a cycle late.
+  config_input u_config (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_rate_enable   (cfg_rate_enable),
+    .cfg_rate_interval (cfg_rate_interval),
+    .cfg_rate_low      (cfg_rate_low),
+    .cfg_rate_high     (cfg_rate_high),
+    .cfg_thr_init      (cfg_thr_init),
+    .cfg_thr_min       (cfg_thr_min),
+    .cfg_thr_max       (cfg_thr_max),
+    .cfg_thr_step      (cfg_thr_step),
+    .rate_enable       (rate_enable),
+    .rate_interval     (rate_interval),
+    .rate_low          (rate_low),
+    .rate_high         (rate_high),
+    .thr_init          (thr_init),
+    .thr_min           (thr_min),
+    .thr_max           (thr_max),
+    .thr_step          (thr_step)
   );
 
   // EDGE 2, HISTORY AND RUNNING SUMS
@@ -106,14 +137,14 @@ module pixel_stripe #(
     .visit_slot        (visit_slot),
     .visit_done        (visit_done),
     .visit_sum         (visit_sum),
-    .cfg_rate_enable   (cfg_rate_enable),
-    .cfg_rate_interval (cfg_rate_interval),
-    .cfg_rate_low      (cfg_rate_low),
-    .cfg_rate_high     (cfg_rate_high),
-    .cfg_thr_init      (cfg_thr_init),
-    .cfg_thr_min       (cfg_thr_min),
-    .cfg_thr_max       (cfg_thr_max),
-    .cfg_thr_step      (cfg_thr_step),
+    .cfg_rate_enable   (rate_enable),
+    .cfg_rate_interval (rate_interval),
+    .cfg_rate_low      (rate_low),
+    .cfg_rate_high     (rate_high),
+    .cfg_thr_init      (thr_init),
+    .cfg_thr_min       (thr_min),
+    .cfg_thr_max       (thr_max),
+    .cfg_thr_step      (thr_step),
     .lane_hit          (lane_hit)
   );
 

@@ -14,7 +14,7 @@ driver = "sky130_fd_sc_hd__buf_2"
 [[timing.port]]
 name = "dig_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 8.5]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
@@ -25,13 +25,13 @@ driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 9.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]

@@ -37,8 +37,11 @@ export SCAN_OUT_PORT = scan_out
 # PLACEMENT AND TIMING REPAIR
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/tie_padding.tcl
 export PRE_CTS_TCL = $(COMMON_DIR)/tie_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/tie_padding.tcl
 export HOLD_SLACK_MARGIN = 0.15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_post.tcl
 
 # CLOCK TREE
 # The SDC is read again once the tree is built, so that port budgets count

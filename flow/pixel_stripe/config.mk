@@ -5,7 +5,7 @@ STRIPE_DIR := $(PROJECT_ROOT)/flow/pixel_stripe
 
 # SOURCES
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
-  trig_pkg.sv clock_gate.sv sample_input.sv slot_pointer.sv lane_history.sv \
+  trig_pkg.sv clock_gate.sv sample_input.sv config_input.sv slot_pointer.sv lane_history.sv \
   lane_boxcar.sv rate_loop.sv hit_vector.sv pixel_stripe.sv)
 export SDC_FILE = $(CONSTRAINTS_DIR)/pixel_stripe_flow.sdc
 
@@ -25,6 +25,11 @@ export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# ROUTING
+# Reserving met1 and met2 for the cells' own wiring roughly halves detailed
+# routing on a block at this density.
+export GRT_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
 
 # SCAN
 export SCAN_CHAINS = core_clk {0 1 2 3}
