@@ -29,7 +29,8 @@ proc stripe_port_delay {direction group ports} {
 }
 
 # Samples
-stripe_port_delay input dig {dig_sample[*] dig_valid dig_slot[*]}
+stripe_port_delay input dig {dig_sample[*]}
+stripe_port_delay input slot {dig_valid dig_slot[*]}
 
 # Configuration and reset
 stripe_port_delay input cfg {cfg_rate_enable cfg_rate_interval[*] cfg_rate_low[*] cfg_rate_high[*] cfg_thr_init[*] cfg_thr_min[*] cfg_thr_max[*] cfg_thr_step[*]}

@@ -8,6 +8,9 @@
 # dig       top input 5.3, the buffers in the south strip and up to 800 um
 #           along it to the pin 3.2; the partition's input register sits at
 #           its pins and needs under 1 ns of the rest
+# slot      dig_valid and dig_slot feed all four partitions from one pin set at
+#           the south centre, up to 3.1 mm through the north band, 3.4 more;
+#           both are registered at the partition's pins
 # cfg       register at the top's centre 0.6, up to 2.5 mm 3.0, fan-out to four
 #           partitions 0.6, and margin; the partition registers its cfg pins
 # reset     synchronizer at the north centre 0.6, up to 2.5 mm 3.0, tree over
@@ -24,12 +27,14 @@ set stripe_period(func)  13.333
 set stripe_period(shift) 50.0
 
 set stripe_budget(func,dig)    {0.0 8.5}
+set stripe_budget(func,slot)   {0.0 10.0}
 set stripe_budget(func,cfg)    {0.0 9.0}
 set stripe_budget(func,reset)  {0.0 6.0}
 set stripe_budget(func,hit)    {0.0 6.0}
 set stripe_budget(func,scan)   {0.0 6.0}
 
 set stripe_budget(shift,dig)   {0.0 21.0}
+set stripe_budget(shift,slot)  {0.0 21.0}
 set stripe_budget(shift,cfg)   {0.0 9.0}
 set stripe_budget(shift,reset) {0.0 24.0}
 set stripe_budget(shift,hit)   {0.0 6.0}

@@ -28,9 +28,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SRAM DERATES
-# The SRAMs have a typical view only, so their delays carry 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# The SRAMs have a typical view only, so their delays are scaled as the kit's
+# cells scale from typical: buf_2 and dfxtp_1 take 1.9 and 2.1 times their
+# typical delay at ss 1.60 V 100 C, and 0.71 and 0.64 times at ff.
+set_timing_derate -early 0.60 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 2.20 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # CROSSINGS
 # The register port's request and acknowledge cross through two-flop

@@ -3,7 +3,10 @@ Saitama-TRIG design review
 
 The plan was reviewed before design work, by reviewers who had no part in it
 and worked concrete cases through it. A second reading of the plan and the
-requirements added cases R2-1 to R2-5. Each row gives the failing case, its
+requirements added cases R2-1 to R2-5. The floorplan change that followed the
+first top placement (a taller die with a north band, fenced matchers and
+registered configuration pins) was reviewed the same way, in cases R3-1 to
+R3-8. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named as in ``designs/trig_top.json``.
 
@@ -139,3 +142,70 @@ Bench runs are named as in ``designs/trig_top.json``.
      - A table of the eight classes with code, offsets and anchor in the
        interface note.
      - bench ``test=classes``
+   * - R3-1
+     - The die of 5114.28 x 1022.72 um leaves about 1.91 mm2 free, so the
+       top's 199,687 um2 of cells (with scan flops) start at 10.9%, against
+       44% of the requirements, and the miss was not carried as one.
+     - high
+     - Kept as a miss with its figure and cause in ``signoff/pending`` and the
+       README. The band is set by routing, and no outline that holds it meets
+       44%.
+     - ``make outline`` prints the figure; ``signoff/pending``
+   * - R3-2
+     - The band is sized from the 601 nets of the unfenced placement. With
+       the matchers fenced, the S1/centre cut should carry about 346 nets and
+       the configuration, and the band over the partitions about 170 to 250,
+       so 330 um is more than needed (260 um over the SRAMs would give a die
+       13% smaller).
+     - medium
+     - Not changed in this pass. The fenced placement's cut counts are
+       recorded, and a smaller band needs a new partition outline and a new
+       run of both levels.
+     - ``make trig_top-report`` cut counts, run r06
+   * - R3-3
+     - The column widths are left over from the row, and with the hit pins on
+       the partition's east edge each gap carried 64 hit and 48 SRAM nets,
+       which need at least 43 um against the 22.5 um of a gap and its halo.
+     - medium
+     - Hit pins moved to the partition's north edge at the corner towards the
+       centre, and each column's net count and width stated in the plan.
+     - floorplan check (hit pins towards the centre), global route overflow
+   * - R3-4
+     - ``dig_valid`` and ``dig_slot`` feed all four partitions from one pin
+       set at the south centre, up to 3.1 mm of route (3.3 ns), against the
+       3.2 ns that an 8.5 ns budget leaves after the 5.3 ns input delay.
+     - medium
+     - Own budget group ``slot`` of 10.0 ns. Both are registered at the
+       partition's pins, which leaves the partition 2.9 ns.
+     - ``make check-budgets`` on the placed top
+   * - R3-5
+     - The configuration register stage and the partition's budget table were
+       not in the plan, nor whether the copies have a reset.
+     - low
+     - Both added to the plan. Only ``rate_enable`` is reset, and the other
+       copies take the bank's reset values during a core reset of at least
+       four cycles.
+     - bench ``test=core_reset``, ``test=rate``; four-state run
+   * - R3-6
+     - The SRAM's typical view was derated by 10% for the slow corner, where
+       the kit's cells are about twice as slow as typical.
+     - low
+     - Late derate 2.2 and early derate 0.6, from the kit's buf_2 and dfxtp_1
+       (1.9 and 2.1 times at ss, 0.71 and 0.64 at ff). The half-cycle read
+       still leaves about 5.1 ns.
+     - sign-off timing at both corners
+   * - R3-7
+     - The height rule gave no halo or margin values, so the SRAMs' south
+       clearance could not be checked.
+     - low
+     - Halos (2.5 um on the sides and top) and the south strip stated in the
+       plan. The SRAMs' south edge carries no pin.
+     - floorplan check
+   * - R3-8
+     - The power feed was not stated, and met5 fed from the short edges
+       needs about 0.76 um of strap width per rail per mA for 24 mV at
+       mid-die.
+     - low
+     - The plan states the feed at both ends of every met5 strap, and the
+       IR-drop run uses those points as its sources.
+     - sign-off ``ir``

@@ -38,7 +38,7 @@ Levels, clocks and modes
 
 In ``func`` we hold ``scan_mode`` and ``scan_en`` at 0 by case analysis, in
 ``shift`` at 1. Each scan chain stays in one clock domain, so no lockup latches
-are needed. Clock gates are ``sky130_fd_sc_hd__sdlclkp_1`` behind the
+are needed. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` behind the
 ``clock_gate`` wrapper, with the test enable on ``scan_en``. The reset
 synchronizers are bypassed by ``scan_mode``, so the reset pins control every
 asynchronous reset in test.
@@ -58,6 +58,8 @@ with ``dig_valid`` low changes nothing.
      - function
    * - ``sample_input``
      - registers the 80 sample bits, valid and slot at the south edge
+   * - ``config_input``
+     - registers the rate loop's configuration at the north edge
    * - ``slot_pointer``
      - per-slot history pointer and fill count, shared by the eight lanes
    * - ``lane_history``
@@ -78,6 +80,53 @@ after power-up or scan, so a fill count makes the replaced word and the old sum
 read as zero for each pixel's first ``BOXCAR_DEPTH`` valid visits. No hit is
 raised until the fill is complete, and the sum is exact from then on without a
 reset of the register file, the sums or the thresholds.
+
+The configuration crosses up to 2.5 mm of the die from the register bank, so
+the partition registers its ``cfg_*`` pins and the rate loop sees a change one
+cycle after the bank. The interface lets a register change reach the core at
+any edge within the transfer, and the acknowledge needs at least two
+``port_clk`` edges (80 ns), so the copy is always current before the host can
+see the acknowledge. Only ``rate_enable`` has a reset. The other copies follow
+the bank's reset values, which a core reset of at least four ``core_clk``
+cycles clocks into them.
+
+Each partition port has one budget, the time outside the partition against
+``core_clk`` at the mean arrival of the partition's registers, which the top's
+tree matches (see below). Every input group is registered at the partition's
+pins, so the partition needs under 1 ns of the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - ports
+     - budget
+     - derivation at the slow corner
+   * - ``dig_sample[79:0]``
+     - 8.5 ns
+     - top input delay 5.3, buffers in the south strip and up to 800 um along
+       it 3.2
+   * - ``dig_valid``, ``dig_slot[2:0]``
+     - 10.0 ns
+     - one pin set at the south centre feeds all four partitions, up to
+       3.1 mm through the north band, 4.7
+   * - ``cfg_*``
+     - 9.0 ns
+     - register at the centre 0.6, up to 2.5 mm 3.0, fan-out to four
+       partitions 0.6, margin
+   * - ``core_rst_n``
+     - 6.0 ns
+     - synchronizer at the north centre 0.6, up to 2.5 mm 3.0, tree 1.4
+   * - ``hit[63:0]``
+     - 6.0 ns outside
+     - up to 2.1 mm to the column mask register 2.5, its select and setup
+       1.0, the rest kept for the top
+   * - ``scan_*``
+     - 6.0 ns (func), 24.0 ns (shift)
+     - the shift budget's share of the core period in func
+
+The budgets are in ``constraints/pixel_stripe_budget.tcl``, and the top is
+checked against the same table for each of the four instances.
 
 ``BOXCAR_DEPTH`` is the sizing parameter (range 6 to 10). It is set to the value
 whose synthesized partition comes nearest the planned 15,000 cells, which is 6
@@ -215,38 +264,61 @@ north edge. West to east the row is
 
 ``bay | P0 | ch | P1 | gap | S0 | pair | S1 | centre | S2 | pair | S3 | gap | P2 | ch | P3 | bay``
 
-where ``Pn`` is ``u_stripe<n>`` and ``Sn`` is stripe ``n``'s SRAM.
+where ``Pn`` is ``u_stripe<n>`` and ``Sn`` is stripe ``n``'s SRAM. The row
+stands on the south edge, and a band of top logic of one height runs along
+the whole north side, over partitions and SRAMs alike.
 
 * Partitions stand on a south strip of two rows that holds the buffers of their
-  own sample pins. ``P2`` and ``P3`` are mirrored about the y axis, so every
-  partition's hit pins face the centre. The channels between ``P0`` and ``P1``
+  own sample pins. A partition's hit pins sit on its north edge at the corner
+  towards the centre, so the hit bus enters the north band directly and the
+  gap beside the SRAM carries only the SRAM's write pins. ``P2`` and ``P3`` are
+  mirrored about the y axis, so every partition's hit pins face the centre. The channels between ``P0`` and ``P1``
   (and ``P2`` and ``P3``) are plain channels of at most 30 um.
-* A placed top region runs along the north side of the partitions. It carries
-  the outer partition's hit bus over the inner one, with clock, reset, scan
-  and configuration nets.
 * The SRAMs stand as columns rotated by 90 degrees (416.54 um wide, 683.1 um
   tall). One long side carries port 0's inputs, the other ``dout1`` and
   ``clk1``. Each pair turns its read sides towards a shared channel with rows,
   where the 64 capture registers sit within about 100 um of their pins (the
   ``dout1`` pins allow 27.6 fF). ``S0`` and ``S3`` face their write sides to a
   gap with rows, ``S1`` and ``S2`` face theirs to the centre.
-* A strip of top logic runs above the SRAMs, with each stripe's
-  ``stripe_buffer`` and matcher above its SRAM, in camera-column order.
+* The north band above the SRAMs holds each stripe's ``stripe_buffer`` in its
+  lower half and its matcher, fenced, in its upper half, both above the
+  stripe's own SRAM and in camera-column order. Over the partitions the band
+  carries the outer partition's hit bus over the inner one, with clock,
+  reset, scan and configuration nets.
 * The centre column holds ``match_select``, ``trigger_control``,
   ``readout_stream``, ``timebase`` and the output registers under the north
   pins. End bays hold the west edge's register port and the east edge's scan
   pins.
 
-The outline is sized by two rules, and the larger binds. The area rule gives
-die area = partitions at 48% + SRAMs and halos + top cells at 44%. The row rule
-gives width = bays + 4 partition widths + channels + gaps + 4 x 416.54 um +
-pairs + centre, with partition height = die height - north region - south
-strip, and width = 5 x height. With a partition of 550,000 um2 and 170,000 um2
-of top cells the area rule asks for 3.81 mm2, while the row needs about
-4,540 x 908 um. The floorplan script computes both from the synthesized areas
-and reports the top's start density. Where the row binds, the row is reworked
-(narrower corridors, partition pairs abutted, pins moved from the bays into the
-north region) before a shortfall is accepted.
+Partitions and SRAMs block met1 to met4 over their whole area, and met5
+carries no signals, so every top net runs in the north band, the channels and
+the south strip. The band's height is set by the busiest cut through it, not
+by area. The first placement on an outline sized by area and row width (run
+r05 in the run records) had a band of 202 um above the SRAMs and up to 601
+nets across one cut, and global routing overflowed by 77,226. A cut is crossed
+on met3 (0.68 um pitch, 80% usable) and on part of met1 between the cells'
+own wiring, about 1.9 tracks per micron together, so the band is made 330 um
+tall above the SRAMs' halo (about 630 tracks).
+
+The columns between the blocks are sized by their vertical nets, with met2
+and met4 giving about 2.6 tracks per micron at 80%. A gap carries the SRAM's
+48 port-0 nets (20 um, about 52 tracks), a pair channel 64 read-data and two
+clock nets with the capture rows (40 um), the centre the write nets of ``S1``
+and ``S2`` and the centre units (at least 40 um). Each SRAM keeps a halo of
+2.5 um on its sides and top, and stands on the south strip, whose edge carries
+no SRAM pin.
+
+The outline script computes the die from the band: die height = SRAM height +
+halo + band + core margins, rounded to whole rows, and width = 5 x height.
+The partitions then widen until the row fills the die, and their height
+follows from their area at 48%, which gives the band over them too. With the
+depth-6 partition this is a die of 5114.28 x 1022.72 um and partitions of
+786.60 x 690.88 um. The outline sized by area alone (4330 x 866 um) or by the
+row at full partition height (4502 x 900 um) cannot hold the band, so the
+top's own cells start at about 11% of the area left free by partitions, SRAMs
+and halos, not the 44% of the requirements. The matchers are fenced because
+the placer, left free, gathered all four in the middle of the band, where
+their nets to the stripe buffers crossed the busiest cuts.
 
 Clock, power and scan
 ---------------------
@@ -259,10 +331,53 @@ Clock, power and scan
   straps over its own rows. Partitions have met1 rails and met4 straps, which
   the top joins from met5. The static IR drop of 3% is shared as 1.5% at the
   top and 1.5% in each partition, with 3 mW for each SRAM.
+* The long edges face the neighbouring blocks, so the chip's grid meets the
+  block's met5 straps at the west and east edges. The IR-drop run feeds each
+  strap at both ends. A 1.6 um strap (0.0285 ohm a square) over half the die
+  (2.56 mm) has about 46 ohm, and at an assumed 30 mW for the block (about
+  0.5 mA a strap) the drop at mid-die stays near 12 mV (0.7%).
 * Each partition has four core-domain chains, brought to ``scan_in[15:0]`` and
   ``scan_out[15:0]`` (chain ``4*s + i`` is partition ``s``'s chain ``i``).
   The top has four core-domain chains (index 16 to 19) and one ``port_clk``
   chain (index 20). No chain ends on a synchronizer's first stage.
+
+The final layout of each level is held to the clock limits below at both
+corners and in both modes. Insertion delay is taken midway between the early
+and the late arrival at each sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 9 48
+
+   * - limit
+     - slow
+     - fast
+     - reason
+   * - skew, the spread of insertion delay over the registers and SRAM clock
+       pins of one clock at one level
+     - 0.40 ns
+     - 0.20 ns
+     - The setup uncertainty of 0.4 ns includes skew. At the fast corner
+       the partition's insertion delay is about 0.4 of the slow one, so a
+       tree that meets the slow limit comes to about 0.16 ns there.
+   * - partition arrival mismatch, the top's arrival at the partition's clock
+       pin plus the partition's own mean insertion delay, against the mean
+       arrival of the top's registers
+     - 0.25 ns
+     - 0.125 ns
+     - Both levels count their port budgets from the mean register arrival,
+       so a mismatch moves every partition port against its budget by the
+       same amount. It is scaled to the fast corner like the skew.
+   * - SRAM ``clk1`` against each register that captures its ``dout1``
+     - as skew
+     - as skew
+     - The read data are launched at the falling edge and captured half a
+       cycle later, and this path loses whatever the clock pins differ.
+   * - slew at every pin of the clock network
+     - 1.5 ns
+     - 1.5 ns
+     - This is the design's ``max_transition`` from the constraints, which
+       covers clock nets as well.
 
 Sizes and margins
 -----------------
@@ -289,9 +404,11 @@ Sizes and margins
        registers.
    * - SRAM read, half a cycle
      - 6.67 ns from the falling edge, less the clock-to-output of 0.38 to
-       0.53 ns (typical view, derated by 10%), leaves about 5.5 ns for the
-       wire to the capture register and its setup. The typical-only view makes
-       this slack an estimate.
+       0.53 ns (typical view) scaled by 2.2 to the slow corner, as the kit's
+       buf_2 and dfxtp_1 scale (1.9 and 2.1), leaves about 5.1 ns for the
+       wire to the capture register and its setup. The fast corner takes 0.6
+       of the typical delay. The typical-only view makes this slack an
+       estimate.
    * - input budget
      - 13.333 - 5.3 - 0.4 (uncertainty) leaves 7.6 ns from the pin to the
        first register, less the derates.

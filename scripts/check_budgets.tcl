@@ -46,7 +46,7 @@ foreach file [list $budget_table $budget_odb $layer_rc {*}$libraries] {
 
 # BUDGETS
 source $budget_table
-set groups {dig cfg reset hit scan}
+set groups {dig slot cfg reset hit scan}
 foreach group $groups {
   if {![info exists stripe_budget($budget_mode,$group)] || [llength $stripe_budget($budget_mode,$group)] != 2} {
     fail_now "$budget_table has no {min max} budget for $budget_mode,$group"
@@ -54,7 +54,7 @@ foreach group $groups {
 }
 
 proc port_group {name} {
-  foreach {pattern group} {{^dig_} dig {^cfg_} cfg {^core_rst_n$} reset {^hit\[} hit {^scan_} scan} {
+  foreach {pattern group} {{^dig_(valid|slot)} slot {^dig_} dig {^cfg_} cfg {^core_rst_n$} reset {^hit\[} hit {^scan_} scan} {
     if {[regexp $pattern $name]} { return $group }
   }
   return ""

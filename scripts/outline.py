@@ -15,16 +15,21 @@ PLAN = {
     "halo": 2.5,       # each side of an SRAM, and above it
     "north": 45.0,     # die edge to the partitions' north edge
     "south": 8.0,      # die edge to the partitions' south edge
+    "strip": 0.0,      # routing strip above the SRAMs, at least
 }
 
 # The row attempts, each on top of the one before it. Moving the bays' pins
 # into the north region needs no change to the partition, abutting the pairs
-# needs its hit pins on its north edge.
+# needs its hit pins on its north edge. The strip attempt stands apart: the
+# die is made tall enough for the busiest cut above the SRAMs, and the
+# partitions widen until the row fills the die, which opens a north region of
+# the strip's height over them too.
 ATTEMPTS = {
     "plan": {},
     "north_pins": {"bay": 0.0},
     "abutted": {"bay": 0.0, "channel": 0.0},
     "narrow": {"bay": 0.0, "channel": 0.0, "centre": 30.0, "gap": 15.0},
+    "strip": {"strip": 330.0},
 }
 
 PARTITION_UTILIZATION = 0.48
@@ -138,6 +143,9 @@ def outline(widths, partition_area, top_area, sram):
     area_height = math.sqrt(area_total / ASPECT)
     area_die = (ASPECT * area_height, area_height)
 
+    if widths["strip"] > 0:
+        return strip_outline(widths, partition_area, top_area, sram, row_die, area_die, fixed, south)
+
     # Snap to whole rows and find the first outline that meets both rules.
     rows = math.floor((min(row_die[1], area_die[1]) - 2 * MARGIN_Y) / ROW_HEIGHT)
     while True:
@@ -165,6 +173,48 @@ def outline(widths, partition_area, top_area, sram):
         "row_area": row_area,
         "area_area": area_area,
         "binding": "row" if row_area >= area_area else "area",
+        "die": (die_width, die_height),
+        "core": core,
+        "south": south,
+        "north": north,
+        "partition": (partition_width, partition_height),
+        "partition_utilization": partition_area / (partition_width * partition_height) * PARTITION_UTILIZATION,
+        "centre": widths["centre"] + die_width - row_width,
+        "free_area": free_area,
+        "start_density": top_area / free_area,
+    }
+
+
+def strip_outline(widths, partition_area, top_area, sram, row_die, area_die, fixed, south):
+    sram_width, sram_height = sram
+    strip_height = sram_height + widths["halo"] + widths["strip"]
+    least = max(row_die[1], area_die[1], strip_height + 2 * MARGIN_Y)
+    rows = math.ceil((least - 2 * MARGIN_Y) / ROW_HEIGHT - 1e-9)
+    die_height = rows * ROW_HEIGHT + 2 * MARGIN_Y
+    die_width = ceil_to(ASPECT * die_height, TRACK_PAIR)
+
+    # The partition keeps whole rows inside its own margins of two rows.
+    partition_margin_y = 2 * ROW_HEIGHT
+    partition_width = math.floor((die_width - fixed) / PARTITIONS / TRACK_PAIR + 1e-9) * TRACK_PAIR
+    partition_height = (ceil_to(partition_area / partition_width - 2 * partition_margin_y, ROW_HEIGHT)
+                        + 2 * partition_margin_y)
+    north = die_height - south - partition_height
+    row_width = fixed + PARTITIONS * partition_width
+
+    sram_keepout = (sram_width + 2 * widths["halo"]) * (sram_height + widths["halo"])
+    core = (MARGIN_X, MARGIN_Y, die_width - MARGIN_X, die_height - MARGIN_Y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    channel_area = 2 * widths["channel"] * partition_height
+    free_area = (core_area - PARTITIONS * partition_width * partition_height
+                 - SRAMS * sram_keepout - channel_area)
+    row_area = row_die[0] * row_die[1]
+    area_area = area_die[0] * area_die[1]
+    return {
+        "row_die": row_die,
+        "area_die": area_die,
+        "row_area": row_area,
+        "area_area": area_area,
+        "binding": "strip",
         "die": (die_width, die_height),
         "core": core,
         "south": south,
@@ -230,7 +280,13 @@ def main():
     print(f"  top start density {result['start_density']:.1%} of {result['free_area']:.0f} um2 free "
           f"(target {TOP_UTILIZATION:.0%})")
 
-    density = max(TOP_UTILIZATION, result["start_density"] + 0.10)
+    # In the strip outline the free area is several times the cells' need, and
+    # a placement density of 44% would pack each unit into a block whose own
+    # wiring fills met1 and met3 (met1 at 94% in the first top placement).
+    if result["binding"] == "strip":
+        density = result["start_density"] + 0.20
+    else:
+        density = max(TOP_UTILIZATION, result["start_density"] + 0.10)
     lines = [
         f"ROW_ATTEMPT = {args.attempt}",
         "DIE_AREA = 0 0 {:.2f} {:.2f}".format(*result["die"]),

@@ -12,9 +12,21 @@ name = "core_clk"
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
-name = "dig_*"
+name = "dig_sample*"
 modes = ["func"]
 input_ns = [0.0, 8.5]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "dig_valid"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "dig_slot*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]

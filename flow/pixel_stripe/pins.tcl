@@ -1,6 +1,6 @@
 # EDGES AND TRACKS
-# Pins sit on their layer's tracks: met2 (pitch 0.46, offset 0.23) on the
-# south and north edges, met3 (pitch 0.68, offset 0.34) on the east edge.
+# Pins sit on met2 tracks (pitch 0.46, offset 0.23) on the south and north
+# edges.
 global die_width die_height
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -32,7 +32,6 @@ proc place_along {names edge from to} {
     switch $edge {
       south { place_pin -pin_name $name -layer met2 -location [list [on_track $position 0.46 0.23] 0.5] -pin_size {0.28 1.0} -force_to_die_boundary }
       north { place_pin -pin_name $name -layer met2 -location [list [on_track $position 0.46 0.23] [expr {$die_height - 0.5}]] -pin_size {0.28 1.0} -force_to_die_boundary }
-      east  { place_pin -pin_name $name -layer met3 -location [list [expr {$die_width - 0.5}] [on_track $position 0.68 0.34]] -pin_size {1.0 0.3} -force_to_die_boundary }
     }
     set position [expr {$position + $step}]
   }
@@ -43,9 +42,11 @@ proc place_along {names edge from to} {
 set south [concat [bit_order dig_sample*] [bit_order dig_valid] [bit_order dig_slot*]]
 place_along $south south 10.0 [expr {$die_width - 10.0}]
 
-# EAST: HIT BITS BELOW THE NORTH CORNER
-# The hit bus runs to the centre through the top's north region.
-place_along [bit_order hit*] east [expr {$die_height - 10.0}] [expr {$die_height - 10.0 - 63 * 2.72}]
+# NORTH: HIT BITS AT THE CORNER TOWARDS THE CENTRE
+# The hit bus leaves straight into the top's north band, which keeps the
+# gap beside the SRAM free for the SRAM's own write pins.
+set north_east [expr {$die_width - 10.0}]
+place_along [lreverse [bit_order hit*]] north [expr {$north_east - 63 * 1.84}] $north_east
 
 # NORTH: CLOCK, RESET, CONFIGURATION AND SCAN
 place_along {core_clk} north [expr {$die_width / 2}] [expr {$die_width / 2}]
@@ -54,4 +55,4 @@ set north {}
 foreach group {cfg_rate_enable cfg_rate_interval* cfg_rate_low* cfg_rate_high* cfg_thr_init* cfg_thr_min* cfg_thr_max* cfg_thr_step* scan_en scan_in* scan_out*} {
   lappend north {*}[bit_order $group]
 }
-place_along $north north [expr {0.6 * $die_width}] [expr {$die_width - 10.0}]
+place_along $north north [expr {0.1 * $die_width}] [expr {0.45 * $die_width}]

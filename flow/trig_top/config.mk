@@ -44,6 +44,12 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
+# ROUTING
+# The band above the row is the only place for top nets, so the adjustments
+# are lower than the partition's, and met3 keeps nearly all its tracks for the
+# long horizontal buses.
+export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
 # SCAN
 # Chains 0 to 15 are inside the partitions.
 export SCAN_CHAINS = core_clk {16 17 18 19} port_clk {20}
