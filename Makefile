@@ -8,6 +8,7 @@ all: trig_top-place
 -include $(wildcard $(ROOT)/flow/*/Makefile.inc)
 include $(ROOT)/scripts/budgets.mk
 -include $(ROOT)/scripts/scan.mk
+include $(ROOT)/scripts/clock.mk
 
 # FUNCTION
 .PHONY: bench fourstate fourstate-selftest
@@ -36,14 +37,25 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command at each
-# level and the project's own scripts.
+# level and the project's own scripts on the final layouts. A failed check
+# does not stop the others, and any failure fails the target at the end.
+FINAL_STRIPE := $(BUILD)/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.odb
+FINAL_TOP := $(BUILD)/trig_top/results/sky130hd/trig_top/base/6_final.odb
+
 .PHONY: signoff
-signoff: fourstate scan-shift
-	$(MAKE) -C build/pixel_stripe -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/pixel_stripe/config.mk WORK_HOME=$(BUILD)/pixel_stripe finish
-	signoff run signoff/pixel_stripe.toml -j 8
-	$(MAKE) trig_top-place
-	$(MAKE) -C build/trig_top -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/trig_top/config.mk WORK_HOME=$(BUILD)/trig_top finish
-	signoff run signoff/trig_top.toml -j 8
+signoff:
+	$(MAKE) pixel_stripe-views
+	$(MAKE) trig_top-finish
+	status=0; \
+	signoff run signoff/pixel_stripe.toml -j 8 || status=1; \
+	signoff run signoff/trig_top.toml -j 8 || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift SCAN_STRIPE_ODB=$(FINAL_STRIPE) SCAN_TOP_ODB=$(FINAL_TOP) || status=1; \
+	$(MAKE) check-budgets BUDGET_ODB=$(FINAL_TOP) || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) utilization || status=1; \
+	exit $$status
 
 # FLOORPLAN CHECK IN CI
 # CI stops the top at its floorplan: macros, pins, keep-outs, channels, grid

@@ -23,13 +23,16 @@ PLAN = {
 # needs its hit pins on its north edge. The strip attempt stands apart: the
 # die is made tall enough for the busiest cut above the SRAMs, and the
 # partitions widen until the row fills the die, which opens a north region of
-# the strip's height over them too.
+# the strip's height over them too. Its partitions abut in pairs and its end
+# bays go, since every pin that the top reaches lies on a partition's north
+# or south edge and the west and east pins stand beside the band; the width
+# goes to the columns beside the SRAMs, whose vertical nets overflowed.
 ATTEMPTS = {
     "plan": {},
     "north_pins": {"bay": 0.0},
     "abutted": {"bay": 0.0, "channel": 0.0},
     "narrow": {"bay": 0.0, "channel": 0.0, "centre": 30.0, "gap": 15.0},
-    "strip": {"strip": 330.0},
+    "strip": {"strip": 330.0, "bay": 0.0, "channel": 0.0, "gap": 30.0, "pair": 75.0, "centre": 64.0},
 }
 
 PARTITION_UTILIZATION = 0.48

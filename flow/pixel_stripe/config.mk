@@ -26,11 +26,6 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
-# ROUTING
-# Reserving met1 and met2 for the cells' own wiring roughly halves detailed
-# routing on a block at this density.
-export GRT_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
-
 # SCAN
 export SCAN_CHAINS = core_clk {0 1 2 3}
 

@@ -44,6 +44,10 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
+
 # ROUTING
 # The band above the row is the only place for top nets, so the adjustments
 # are lower than the partition's, and met3 keeps nearly all its tracks for the

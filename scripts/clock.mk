@@ -1,0 +1,91 @@
+# CLOCK TREE AND UTILIZATION
+# Every level, corner and mode of the final layout, one corner a session. The
+# partition runs first at each corner and mode, because the top counts its
+# effective arrival from the partition's own insertion delay.
+CLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CLOCK_OUT ?= $(CLOCK_ROOT)/build/clock
+CLOCK_STRIPE_ODB ?= $(CLOCK_ROOT)/build/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.odb
+CLOCK_TOP_ODB ?= $(CLOCK_ROOT)/build/trig_top/results/sky130hd/trig_top/base/6_final.odb
+CLOCK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+CLOCK_REPORT = $(CLOCK_OPENROAD) $(CLOCK_ROOT)/scripts/clock_report.tcl
+UTILIZATION_REPORT = $(CLOCK_OPENROAD) $(CLOCK_ROOT)/scripts/utilization.tcl
+
+.PHONY: clock-report clock-report-selftest utilization utilization-selftest
+
+clock-report:
+	mkdir -p $(CLOCK_OUT)
+	@echo "level corner mode: verdict, then clock, sinks, insertion min, median, mean, max and skew in ns"
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    for level in pixel_stripe trig_top; do \
+	      odb=$(CLOCK_STRIPE_ODB); [ $$level = trig_top ] && odb=$(CLOCK_TOP_ODB); \
+	      log=$(CLOCK_OUT)/$${level}_$${corner}_$$mode.log; \
+	      CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$$odb CLOCK_OUT=$(CLOCK_OUT) \
+	        $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+	      echo "$$level $$corner $$mode: $$(grep -E '^(Summary|Clock check could not run)' $$log), $$(tail -1 $$log)"; \
+	      grep -E '^(core_clk|port_clk) +[0-9]| clock pins, worst ' $$log; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# The self-test reads limits that no tree can meet and expects every check of
+# both levels to fail, so a crash or a skipped check does not pass it.
+CLOCK_SELFTEST := $(CLOCK_OUT)/selftest
+CLOCK_TIGHT := $(CLOCK_ROOT)/tests/cases/clock_limits_tightened.env
+
+clock-report-selftest:
+	mkdir -p $(CLOCK_SELFTEST)
+	set -a; . $(CLOCK_TIGHT); set +a; \
+	for level in pixel_stripe trig_top; do \
+	  odb=$(CLOCK_STRIPE_ODB); [ $$level = trig_top ] && odb=$(CLOCK_TOP_ODB); \
+	  log=$(CLOCK_SELFTEST)/$${level}_slow_func.log; \
+	  if CLOCK_LEVEL=$$level CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_ODB=$$odb CLOCK_OUT=$(CLOCK_SELFTEST) \
+	    $(CLOCK_REPORT) > $$log 2>&1; then \
+	    echo "clock self-test FAILED: the $$level report passed the tightened limits"; exit 1; \
+	  fi; \
+	  if ! grep -Eq '^Summary: ([1-9][0-9]*) checks, \1 failing' $$log; then \
+	    grep -E '^(Summary|Clock check could not run)' $$log; \
+	    echo "clock self-test FAILED: the $$level report did not fail every check on the tightened limits"; exit 1; \
+	  fi; \
+	  echo "clock self-test passed for $$level: $$(grep '^Summary' $$log)"; \
+	done
+
+# Utilization is judged where it starts, on the floorplan with its scan flops,
+# and reported on the final layout.
+CLOCK_STRIPE_START ?= $(CLOCK_ROOT)/build/pixel_stripe/results/sky130hd/pixel_stripe/base/2_floorplan.odb
+CLOCK_TOP_START ?= $(CLOCK_ROOT)/build/trig_top/results/sky130hd/trig_top/base/2_floorplan.odb
+
+utilization:
+	mkdir -p $(CLOCK_OUT)
+	status=0; \
+	for level in pixel_stripe trig_top; do \
+	  start=$(CLOCK_STRIPE_START); odb=$(CLOCK_STRIPE_ODB); \
+	  [ $$level = trig_top ] && start=$(CLOCK_TOP_START) && odb=$(CLOCK_TOP_ODB); \
+	  log=$(CLOCK_OUT)/utilization_$$level.log; \
+	  UTILIZATION_LEVEL=$$level UTILIZATION_ODB=$$start UTILIZATION_STAGE=start $(UTILIZATION_REPORT) > $$log 2>&1 || status=1; \
+	  UTILIZATION_LEVEL=$$level UTILIZATION_ODB=$$odb $(UTILIZATION_REPORT) >> $$log 2>&1 || status=1; \
+	  grep -E '^(Utilization of|Checked|Reported|Result|Utilization check)' $$log; \
+	done; \
+	exit $$status
+
+# The self-test reads an outline whose targets no layout can meet and expects
+# both levels to be measured and to fail.
+UTILIZATION_TIGHT := $(CLOCK_ROOT)/tests/cases/utilization_outline_tightened.mk
+
+utilization-selftest:
+	mkdir -p $(CLOCK_SELFTEST)
+	for level in pixel_stripe trig_top; do \
+	  log=$(CLOCK_SELFTEST)/utilization_$$level.log; \
+	  start=$(CLOCK_STRIPE_START); [ $$level = trig_top ] && start=$(CLOCK_TOP_START); \
+	  if UTILIZATION_LEVEL=$$level UTILIZATION_ODB=$$start UTILIZATION_STAGE=start UTILIZATION_OUTLINE=$(UTILIZATION_TIGHT) \
+	    $(UTILIZATION_REPORT) > $$log 2>&1; then \
+	    echo "utilization self-test FAILED: $$level passed the tightened targets"; exit 1; \
+	  fi; \
+	  if ! grep -q '^Checked: ' $$log; then \
+	    tail -3 $$log; \
+	    echo "utilization self-test FAILED: $$level was not measured"; exit 1; \
+	  fi; \
+	  echo "utilization self-test passed for $$level: $$(grep '^Checked: ' $$log)"; \
+	done
