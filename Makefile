@@ -9,6 +9,7 @@ all: trig_top-place
 include $(ROOT)/scripts/budgets.mk
 -include $(ROOT)/scripts/scan.mk
 include $(ROOT)/scripts/clock.mk
+-include $(ROOT)/scripts/flat.mk
 
 # FUNCTION
 .PHONY: bench fourstate fourstate-selftest

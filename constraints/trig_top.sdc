@@ -1,7 +1,8 @@
 # PERIODS AND PORT BUDGETS
 # Budgets are {min max} in ns outside the chip, against the port's clock at
 # the mean arrival of the top's registers. In func and in the flow the scan
-# ports keep the shift budget's share of the period (20 of 50 ns).
+# ports carry no data, so they only have to settle within the cycle, and
+# their real budget is the shift one.
 set top_period(func,core_clk)  13.333
 set top_period(func,port_clk)  40.0
 set top_period(shift,core_clk) 50.0
@@ -14,7 +15,7 @@ set top_budget(func,ts_sync) {0.0 6.7}
 set top_budget(func,trig)    {0.0 6.0}
 set top_budget(func,ro)      {0.0 6.0}
 set top_budget(func,cfg)     {0.0 20.0}
-set top_budget(func,scan)    {0.0 5.3}
+set top_budget(func,scan)    {0.0 0.0}
 set top_budget(shift,all)    {0.0 20.0}
 
 set top_timing [expr {$top_mode eq "shift" ? "shift" : "func"}]

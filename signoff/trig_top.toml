@@ -34,8 +34,8 @@ reason = "the SRAM's 0.04 ns transition limit on address and mask pins is met by
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 5.3]
-output_ns = [0.0, 5.3]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 

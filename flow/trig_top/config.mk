@@ -50,9 +50,10 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 
 # ROUTING
 # The band above the row is the only place for top nets, so the adjustments
-# are lower than the partition's, and met3 keeps nearly all its tracks for the
-# long horizontal buses.
-export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+# are lower than the partition's. Met3 keeps nearly all its tracks for the
+# long horizontal buses, and met2 most of its own for the SRAMs' read data,
+# which overflowed the top of the pair channels at 0.35.
+export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.2 met3 0.1 met4 0.1
 
 # SCAN
 # Chains 0 to 15 are inside the partitions.

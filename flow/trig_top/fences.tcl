@@ -33,3 +33,17 @@ foreach sram [row_macros sram] {
   puts [format "Fence matcher%d: %d cells in %.2f %.2f %.2f %.2f" $index $count \
     [microns [expr {[$box xMin] - $halo}]] [microns $bottom] [microns [expr {[$box xMax] + $halo}]] [microns [$core yMax]]]
 }
+
+# CENTRE COLUMN
+# The readout gathers the read data of all four SRAMs, and left free it sat in
+# the centre column between S1 and S2, where those nets and the two SRAMs'
+# write nets overflowed global routing. A soft blockage keeps the placer out
+# of the column below the band, so the centre units stand in the band.
+lassign [row_macros sram] s0 s1 s2 s3
+set west [expr {[[$s1 getBBox] xMax] + $halo}]
+set east [expr {[[$s2 getBBox] xMin] - $halo}]
+set top [expr {[[$s1 getBBox] yMax] + $halo}]
+set blockage [odb::dbBlockage_create $block $west [$core yMin] $east $top]
+$blockage setSoft
+puts [format "Soft blockage in the centre column: %.2f %.2f %.2f %.2f" \
+  [microns $west] [microns [$core yMin]] [microns $east] [microns $top]]
