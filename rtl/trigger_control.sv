@@ -214,12 +214,15 @@ module trigger_control (
     end
   end
 
-  always_ff @(posedge trigger_clk or negedge core_rst_n) begin
+  // The result registers are reset on the free clock. Behind the trigger's
+  // clock gate, a simulator with random start values missed a reset that was
+  // already low at time zero, since no clock edge came before the trigger.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       trig_class <= 3'd0;
       trig_position <= 8'd0;
       trig_timestamp <= 16'd0;
-    end else begin
+    end else if (trigger_now) begin
       trig_class <= match_class;
       trig_position <= match_position;
       trig_timestamp <= trigger_timestamp;

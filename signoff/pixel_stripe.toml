@@ -2,7 +2,7 @@ include = "signoff/pixel_stripe.limits.toml"
 design = "designs/pixel_stripe.json"
 
 [files]
-synth = "build/pixel_stripe/results/sky130hd/pixel_stripe/base/1_synth.v"
+synth = "build/pixel_stripe/results/sky130hd/pixel_stripe/base/1_2_yosys.v"
 odb = "build/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.odb"
 gds = "build/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.gds"
 

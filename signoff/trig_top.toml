@@ -3,7 +3,7 @@ design = "designs/trig_top.json"
 patience = 4
 
 [files]
-synth = "build/trig_top/results/sky130hd/trig_top/base/1_synth.v"
+synth = "build/trig_top/results/sky130hd/trig_top/base/1_2_yosys.v"
 odb = "build/trig_top/results/sky130hd/trig_top/base/6_final.odb"
 gds = "build/trig_top/results/sky130hd/trig_top/base/6_final.gds"
 
@@ -15,6 +15,7 @@ lib = { slow = "build/pixel_stripe/views/pixel_stripe_slow.lib", fast = "build/p
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/trig_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
@@ -30,7 +31,7 @@ name = ["u_buffer*/u_ram/u_macro/addr0", "u_buffer*/u_ram/u_macro/wmask0", "u_bu
 reason = "the SRAM's 0.04 ns transition limit on address and mask pins is met by no cell at the slow corner; the SDC's 1.5 ns limit holds them"
 
 # PORTS THAT THE LIMITS LEAVE OPEN IN FUNC
-# Scan ports are held by case analysis in func, and take the south edge's budget.
+# In func the scan ports carry no data, so they only settle within the cycle.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
