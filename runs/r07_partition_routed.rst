@@ -71,9 +71,16 @@ gate, saw neither a reset edge nor a clock edge and kept their start values
 during reset. Those registers now take their reset on the free clock with an
 enable (``trigger_control``), and the bench passes on RTL.
 
-The setup and antenna misses go to a repair stage on the routed database
-(``flow/common/routed_repair.tcl``, run ``repaired``), which extracts as
-sign-off does. Its first attempts stopped with ``RSZ-0074``, because the
-routed database keeps no global routes for the resizer, and the flow's hold
-margin of 0.15 ns added buffers until the incremental global route
-overflowed. The stage now routes globally first and repairs hold to 0.02 ns.
+The setup and antenna misses were first sent to a repair stage on the routed
+database, which extracted as sign-off does (it reproduced -0.483 ns and
+-23.69 ns exactly) and ran repair_timing there. Three attempts failed in the
+tool: with incremental global routing the resizer stopped with
+``RSZ-0074`` (no global route for a changed net), after a full global route
+of the routed database the same, and without global routes OpenROAD crashed
+(signal 11 in ``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``
+during the first upsizing). The stage was dropped.
+
+The flow's estimate at global routing was 0.42 ns more optimistic than
+sign-off (-0.065 against -0.483 ns), so the partition was run again from the
+clock tree with a setup margin of 0.4 ns in every flow repair
+(``SETUP_SLACK_MARGIN``). Its results are in run r08.

@@ -38,10 +38,6 @@ export SCAN_OUT_PORT = scan_out
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/tie_padding.tcl
 export PRE_CTS_TCL = $(COMMON_DIR)/tie_padding.tcl
 export HOLD_SLACK_MARGIN = 0.15
-# Margins of the repair on the routed database, judged on the sign-off's own
-# extraction, where the flow's hold margin would add hundreds of buffers.
-export REPAIR_SETUP_MARGIN = 0.05
-export REPAIR_HOLD_MARGIN = 0.02
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_pre.tcl

@@ -49,11 +49,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 
 # ROUTING
-# The band above the row is the only place for top nets, so the adjustments
-# are lower than the partition's. Met3 keeps nearly all its tracks for the
-# long horizontal buses, and met2 most of its own for the SRAMs' read data,
-# which overflowed the top of the pair channels at 0.35.
-export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.2 met3 0.1 met4 0.1
+# The band above the row is the only place for top nets. Met1 and met2 keep
+# the platform's 0.2: at 0.45 on met1 global routing after the tree
+# overflowed by 7,605, against 2,011 on the placement at 0.2. Met3 and met4
+# keep nearly all their tracks for the long buses.
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # SCAN
 # Chains 0 to 15 are inside the partitions.
