@@ -6,8 +6,9 @@ and worked concrete cases through it. A second reading of the plan and the
 requirements added cases R2-1 to R2-5. The floorplan change that followed the
 first top placement (a taller die with a north band, fenced matchers and
 registered configuration pins) was reviewed the same way, in cases R3-1 to
-R3-8. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+R3-8. Case R3-9 came from a run of the changed floorplan. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it.
 Bench runs are named as in ``designs/trig_top.json``.
 
 .. list-table::
@@ -209,3 +210,18 @@ Bench runs are named as in ``designs/trig_top.json``.
      - The plan states the feed at both ends of every met5 strap, and the
        IR-drop run uses those points as its sources.
      - sign-off ``ir``
+   * - R3-9
+     - Found by global routing after the tree, not by the reviewers: cells
+       in the pair channels and gaps (capture and read-address registers,
+       readout entries) had nets to other columns at their own height. No
+       track crosses an SRAM, and the way round runs 1.3 mm through the band,
+       so 125 nets were routed over the SRAMs and the route overflowed by
+       4,973.
+     - high
+     - Soft blockages keep every column below the band free of cells, so all
+       top cells stand in the band and the columns carry wires only. The
+       capture registers move up to about 700 um from the ``dout1`` pins,
+       about 0.8 ns of the half cycle. This case was not put to a separate
+       review.
+     - global route overflow of the top, sign-off setup on the SRAM read
+       paths

@@ -8,9 +8,11 @@ These notes are for the chip integration team. The block is ``trig_top``, a
 Outline and edges
 -----------------
 
-The outline follows from the synthesized areas (``scripts/outline.py``, see
-the runs' outline record). The current figure is 4502.48 x 900.32 um, with
-the row rule binding.
+The outline is 5114.28 x 1022.72 um (5.231 mm2). Its height is set by a
+330 um routing band above the SRAMs, which all top nets need because the
+partitions and SRAMs block met1 to met4 (``scripts/outline.py``, runs r05
+and r06). Met5 carries the power straps across the whole width, and the
+chip's grid should meet them at the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,8 @@ the row rule binding.
      - ``core_clk``, input 0.0 / 6.7
    * - east
      - ``scan_en``, ``scan_mode``, ``scan_in[20:0]``, ``scan_out[20:0]``
-     - shift: 0.0 / 20.0 against both clocks at 50 ns
+     - shift: 0.0 / 20.0 against both clocks at 50 ns; func: 0.0 / 0.0,
+       since they carry no data there
 
 Budgets count from the mean arrival of the block's own registers on each
 clock. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
@@ -88,14 +91,17 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
    * - ports
      - func (ns, min and max)
      - shift (ns, min and max)
-   * - ``dig_*`` inputs
-     - 0.0 / 6.0
+   * - ``dig_sample[79:0]``
+     - 0.0 / 8.5
      - 0.0 / 21.0
-   * - ``cfg_*`` inputs
-     - 0.0 / 3.5
-     - 0.0 / 3.5
+   * - ``dig_valid``, ``dig_slot[2:0]``
+     - 0.0 / 10.0
+     - 0.0 / 21.0
+   * - ``cfg_*`` inputs (registered at the pins)
+     - 0.0 / 9.0
+     - 0.0 / 9.0
    * - ``core_rst_n``
-     - 0.0 / 4.0
+     - 0.0 / 6.0
      - 0.0 / 24.0
    * - ``hit`` outputs
      - 0.0 / 6.0
@@ -103,6 +109,10 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
    * - ``scan_*``
      - 0.0 / 6.0
      - 0.0 / 24.0
+
+The partition's sample pins are on its south edge, its hit pins on its north
+edge at the corner towards the centre, and clock, reset, configuration and
+scan pins on its north edge.
 
 ``make check-budgets`` times every port of every instance in the placed top
 against this table. On the first placed top (ideal clocks) 268 of 948 ports

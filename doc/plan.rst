@@ -276,10 +276,12 @@ the whole north side, over partitions and SRAMs alike.
   (and ``P2`` and ``P3``) are plain channels of at most 30 um.
 * The SRAMs stand as columns rotated by 90 degrees (416.54 um wide, 683.1 um
   tall). One long side carries port 0's inputs, the other ``dout1`` and
-  ``clk1``. Each pair turns its read sides towards a shared channel with rows,
-  where the 64 capture registers sit within about 100 um of their pins (the
-  ``dout1`` pins allow 27.6 fF). ``S0`` and ``S3`` face their write sides to a
-  gap with rows, ``S1`` and ``S2`` face theirs to the centre.
+  ``clk1``. Each pair turns its read sides towards a shared channel, and
+  ``S0`` and ``S3`` face their write sides to a gap, ``S1`` and ``S2`` theirs
+  to the centre. The columns carry wires only: a soft blockage keeps the
+  placer out of every column below the band, and the capture registers stand
+  in the band at the top of their channel, up to about 700 um from the
+  ``dout1`` pins (about 0.8 ns at the slow corner, inside the half cycle).
 * The north band above the SRAMs holds each stripe's ``stripe_buffer`` in its
   lower half and its matcher, fenced, in its upper half, both above the
   stripe's own SRAM and in camera-column order. Over the partitions the band
@@ -302,9 +304,12 @@ tall above the SRAMs' halo (about 630 tracks).
 
 The columns between the blocks are sized by their vertical nets, with met2
 and met4 giving about 2.6 tracks per micron at 80%. A gap carries the SRAM's
-48 port-0 nets (20 um, about 52 tracks), a pair channel 64 read-data and two
-clock nets with the capture rows (40 um), the centre the write nets of ``S1``
-and ``S2`` and the centre units (at least 40 um). Each SRAM keeps a halo of
+48 port-0 nets (30 um, about 78 tracks), a pair channel the read data,
+addresses and clocks of two SRAMs, about 90 nets (75 um, about 195 tracks),
+and the centre the write nets of ``S1`` and ``S2`` (64 um). Partitions of a
+pair abut, since every pin that the top reaches lies on a partition's north
+or south edge, and the end bays are dropped, since the west and east pins
+stand beside the band. Each SRAM keeps a halo of
 2.5 um on its sides and top, and stands on the south strip, whose edge carries
 no SRAM pin.
 

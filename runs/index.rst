@@ -64,5 +64,23 @@ an estimate.
      - 77,226
      - not run
      - 4502.48 x 900.32 um, top at 34.2% placed
+   * - r06
+     - trig_top, band outline
+     - 3_place, global route estimate
+     - -0.45
+     - -20.1
+     - +0.075
+     - 22,602, then 5,702 and 2,011 after the fixes
+     - not run
+     - 5114.28 x 1022.72 um
+   * - r07
+     - pixel_stripe, band outline
+     - 6_final, full sign-off
+     - -0.483
+     - -23.69
+     - +0.133
+     - 0
+     - 0
+     - 786.60 x 690.88 um, 68.9%
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -57,3 +57,42 @@ size unchanged.
 
 Setup at the slow corner (-0.45 ns, ideal clocks) is within the 0.67 ns
 allowed before the tree. Not run: clock tree, routing.
+
+Two more placements followed, judged the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - change
+     - WNS (ns)
+     - overflow
+     - where
+   * - 2
+     - band outline, fenced matchers
+     - -0.45
+     - 22,602
+     - south strip, columns
+   * - 3
+     - sample buffers put back under their pins, abutted partitions, wider
+       columns
+     - -0.23
+     - 5,702
+     - centre column, where the readout had settled
+   * - 4
+     - soft blockage over the centre column below the band
+     - -0.40
+     - 2,011
+     - top of the pair channels (SRAM read data)
+
+A first attempt at placement 3 left the ports unbuffered
+(``DONT_BUFFER_PORTS``), which the resizer does not repair: ``scan_en``
+reached its flops 21.4 ns after the clock. The ports are buffered again and
+only the sample buffers are moved.
+
+Placement 4 went on to the clock tree (setup +0.49 ns, hold +0.15 ns after
+its repair). Its global route with met1 at an adjustment of 0.45 overflowed
+by 7,605, mostly horizontal, in gcells over S2 and S3 that nets from the pair
+channels could not leave upwards. With 0.45 on met1 the router had a quarter
+fewer met1 tracks than the placement report, which uses the platform's 0.2,
+so met1 and met2 went back to 0.2.

@@ -34,16 +34,29 @@ foreach sram [row_macros sram] {
     [microns [expr {[$box xMin] - $halo}]] [microns $bottom] [microns [expr {[$box xMax] + $halo}]] [microns [$core yMax]]]
 }
 
-# CENTRE COLUMN
-# The readout gathers the read data of all four SRAMs, and left free it sat in
-# the centre column between S1 and S2, where those nets and the two SRAMs'
-# write nets overflowed global routing. A soft blockage keeps the placer out
-# of the column below the band, so the centre units stand in the band.
-lassign [row_macros sram] s0 s1 s2 s3
-set west [expr {[[$s1 getBBox] xMax] + $halo}]
-set east [expr {[[$s2 getBBox] xMin] - $halo}]
-set top [expr {[[$s1 getBBox] yMax] + $halo}]
-set blockage [odb::dbBlockage_create $block $west [$core yMin] $east $top]
-$blockage setSoft
-puts [format "Soft blockage in the centre column: %.2f %.2f %.2f %.2f" \
-  [microns $west] [microns [$core yMin]] [microns $east] [microns $top]]
+# COLUMNS
+# Every column between the blocks of the row carries wires only. Cells left
+# in the pair channels and gaps (capture and read-address registers, readout
+# entries) had nets to other columns at their own height, which global
+# routing could only take straight across the SRAMs, since no track crosses
+# an SRAM and the way round runs 1.3 mm through the band. A soft blockage
+# keeps the placer out of each column below the band, so all top cells stand
+# in the band and each column's nets run straight up.
+set blocks {}
+foreach inst [concat [row_macros partition] [row_macros sram]] {
+  set box [$inst getBBox]
+  set margin [expr {[string match sky130_sram_* [[$inst getMaster] getName]] ? $halo : 0}]
+  lappend blocks [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+}
+set blocks [lsort -integer -index 0 $blocks]
+set sram_box [[lindex [row_macros sram] 0] getBBox]
+set top [expr {[$sram_box yMax] + $halo}]
+for {set i 0} {$i < [llength $blocks] - 1} {incr i} {
+  set west [lindex $blocks $i 1]
+  set east [lindex $blocks [expr {$i + 1}] 0]
+  if {$east <= $west} continue
+  set blockage [odb::dbBlockage_create $block $west [$core yMin] $east $top]
+  $blockage setSoft
+  puts [format "Soft blockage in the column at %.2f to %.2f um, up to %.2f um" \
+    [microns $west] [microns $east] [microns $top]]
+}
