@@ -5,6 +5,12 @@
 # routes to their south pins. Between the partitions of a pair there are no
 # rows at all. Row pieces shorter than the tap distance would get no tap, so
 # they are dropped.
+#
+# The columns between the blocks get no rows below the band either, so they
+# carry wires only. Cells left in the pair channels and gaps had nets to other
+# columns at their own height, which global routing could only take straight
+# across the SRAMs (run r06), and soft blockages there made global placement
+# diverge (GPL-0305).
 source [file join [file dirname [info script]] row.tcl]
 
 set block [ord::get_db_block]
@@ -30,6 +36,22 @@ foreach {west east} [list [lindex $partitions 0] [lindex $partitions 1] [lindex 
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   lappend keepouts [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+}
+
+# Columns: the gaps between the blocks' keep-outs, up to the top of the
+# SRAMs' halo.
+set sram_top [expr {[[[lindex [row_macros sram] 0] getBBox] yMax] + $halo}]
+set spans {}
+foreach box $keepouts {
+  lappend spans [list [lindex $box 0] [lindex $box 2]]
+}
+set reach -1
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span x1 x2
+  if {$reach >= 0 && $x1 > $reach} {
+    lappend keepouts [list $reach $core_bottom $x1 $sram_top]
+  }
+  set reach [expr {max($reach, $x2)}]
 }
 
 proc subtract {intervals from to} {
