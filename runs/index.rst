@@ -82,5 +82,23 @@ an estimate.
      - 0
      - 0
      - 786.60 x 690.88 um, 68.9%
+   * - r08
+     - pixel_stripe, 0.4 ns flow margin
+     - 6_final, full sign-off
+     - -1.049
+     - -36.98
+     - +0.134
+     - 0
+     - 0
+     - 786.60 x 690.88 um, 69.4%
+   * - r09
+     - RTL freeze
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5114.28 x 1022.72 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -56,6 +56,13 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
+# Detailed routing reaches about 290 violations by its tenth pass and then
+# stays there, and each round of antenna repair after it doubled them (295,
+# 590, 874), so the router stops after twelve passes and the antennas are
+# repaired once, after global routing, with margin.
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # SCAN
 # Chains 0 to 15 are inside the partitions.
 export SCAN_CHAINS = core_clk {16 17 18 19} port_clk {20}

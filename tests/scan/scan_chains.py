@@ -172,9 +172,9 @@ def successors(graph, net, polarity):
                 found.append(("flop", instance, parity, pins))
             elif cell in graph.modules and pin == "scan_in":
                 found.append(("block", (cell, instance, width - 1 - offset), parity, pins))
-            elif BUFFER.match(cell) and pin == "A":
+            elif BUFFER.match(cell) and pin == "A" and "X" in pins:
                 stack.append((pins["X"][0], parity))
-            elif INVERTER.match(cell) and pin == "A":
+            elif INVERTER.match(cell) and pin == "A" and "Y" in pins:
                 stack.append((pins["Y"][0], parity ^ 1))
     return found
 
