@@ -47,6 +47,7 @@ FINAL_TOP := $(BUILD)/trig_top/results/sky130hd/trig_top/base/6_final.odb
 signoff:
 	$(MAKE) pixel_stripe-views
 	$(MAKE) trig_top-finish
+	$(MAKE) trig_top-sources
 	status=0; \
 	signoff run signoff/pixel_stripe.toml -j 8 || status=1; \
 	signoff run signoff/trig_top.toml -j 8 || status=1; \
@@ -77,15 +78,17 @@ check-floorplan-ci: trig_top-floorplan
 # each level, from the routed databases.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff:
+handoff: pixel_stripe-views
 	mkdir -p $(HANDOFF)
-	for level in pixel_stripe trig_top; do \
-	  results=$(BUILD)/$$level/results/sky130hd/$$level/base; \
-	  $(MAKE) -C $(BUILD)/$$level -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk \
-	    WORK_HOME=$(BUILD)/$$level generate_abstract || exit 1; \
-	  for ext in gds v spef sdc; do \
-	    cp $$results/6_final.$$ext $(HANDOFF)/$$level.$$ext || exit 1; \
-	  done; \
-	  cp $$results/$$level.lef $(HANDOFF)/ || exit 1; \
-	  cp $$results/$${level}_*.lib $(HANDOFF)/ || exit 1; \
+	cp $(STRIPE_VIEWS)/pixel_stripe.lef $(STRIPE_VIEWS)/pixel_stripe_*.lib $(HANDOFF)/
+	for ext in gds v spef sdc; do \
+	  cp $(STRIPE_RESULTS)/6_final.$$ext $(HANDOFF)/pixel_stripe.$$ext || exit 1; \
+	done
+	for corner in slow fast typical; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(HANDOFF) ABSTRACT_SOURCE=6_final || exit 1; \
+	done
+	cp $(TOP_RESULTS)/trig_top.lef $(HANDOFF)/
+	for ext in gds v spef sdc; do \
+	  cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/trig_top.$$ext || exit 1; \
 	done

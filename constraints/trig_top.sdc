@@ -1,8 +1,8 @@
 # PERIODS AND PORT BUDGETS
 # Budgets are {min max} in ns outside the chip, against the port's clock at
 # the mean arrival of the top's registers. In func and in the flow the scan
-# ports carry no data, so they only have to settle within the cycle, and
-# their real budget is the shift one.
+# ports carry no data, so they only have to settle within the cycle less
+# 1 ns for the neighbour's input, and their real budget is the shift one.
 set top_period(func,core_clk)  13.333
 set top_period(func,port_clk)  40.0
 set top_period(shift,core_clk) 50.0
@@ -15,7 +15,7 @@ set top_budget(func,ts_sync) {0.0 6.7}
 set top_budget(func,trig)    {0.0 6.0}
 set top_budget(func,ro)      {0.0 6.0}
 set top_budget(func,cfg)     {0.0 20.0}
-set top_budget(func,scan)    {0.0 0.0}
+set top_budget(func,scan)    {0.0 1.0}
 set top_budget(shift,all)    {0.0 20.0}
 
 set top_timing [expr {$top_mode eq "shift" ? "shift" : "func"}]
@@ -98,6 +98,12 @@ if {$top_mode ne "func"} {
 if {$top_mode eq "shift"} {
   top_port_delay input core_clk reset {core_rst_n}
   top_port_delay input port_clk reset {port_rst_n}
+
+  # The tester holds both reset pins inactive while it shifts. Through the
+  # scan bypass each pin also reaches the other clock's acknowledge
+  # synchronizer, and that path is not timed against the other clock.
+  set_false_path -from [get_ports core_rst_n] -to [get_clocks port_clk]
+  set_false_path -from [get_ports port_rst_n] -to [get_clocks core_clk]
 } else {
   # The reset pins are asynchronous and feed the reset synchronizers, so they
   # are bounded like the crossings and have no removal check.

@@ -46,7 +46,7 @@ chip's grid should meet them at the west and east edges.
      - ``core_clk``, input 0.0 / 6.7
    * - east
      - ``scan_en``, ``scan_mode``, ``scan_in[20:0]``, ``scan_out[20:0]``
-     - shift: 0.0 / 20.0 against both clocks at 50 ns; func: 0.0 / 0.0,
+     - shift: 0.0 / 20.0 against both clocks at 50 ns; func: 0.0 / 1.0,
        since they carry no data there
 
 Budgets count from the mean arrival of the block's own registers on each

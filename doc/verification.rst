@@ -62,7 +62,7 @@ the RTL and expects that run to fail.
 Results
 -------
 
-Results of this session, on the RTL at depth 6:
+Results on the frozen RTL (run r09) at depth 6:
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,16 @@ Results of this session, on the RTL at depth 6:
      - all 4 partition chains (1598 to 1599 flops) and all 21 top chains
        pass, every scan flop on exactly one chain; the self-test's two
        broken chains fail
+   * - scan shift, the partition's final netlist (run r08)
+     - all 4 chains pass (1618 to 1619 flops)
+   * - gate-level simulation by the sign-off command, the partition's
+       synthesized and final netlists in the top bench
+     - first run (r07) failed with one seed: the trigger result registers
+       behind their clock gate kept their start values through a reset that
+       was low from time zero. After they moved to the free clock with an
+       enable, every run passes on both netlists (r08).
 
-Not run yet: gate-level simulation of the synthesized and final netlists,
-and the scan shift simulation on routed databases (only the placed ones
-exist). The scan shift run checks shift alone, not capture.
+The three partition mutants that survive have no better test yet. They need
+a run that reads a hit row or ``visit_valid`` before its first write after
+reset, and one that checks clock gating of a hit row, which no output shows.
+The scan shift run checks shift alone, not capture.

@@ -137,9 +137,13 @@ proc inside {box keepout} {
   lassign $keepout x1 y1 x2 y2
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
+# On a floorplan the flow has parked its tie cells at the core's corner,
+# where global placement moves them from, so only fixed cells are judged there.
+set floorplan_only [string match 2_* [file tail $::env(CHECK_ODB)]]
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+  if {$floorplan_only && [$inst getPlacementStatus] eq "PLACED"} continue
   foreach keepout $keepouts {
     if {[inside [$inst getBBox] $keepout]} { incr intruders; break }
   }

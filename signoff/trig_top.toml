@@ -1,4 +1,4 @@
-include = "signoff/trig_top.limits.toml"
+include = ["signoff/trig_top.limits.toml", "signoff/trig_top_sources.toml"]
 design = "designs/trig_top.json"
 patience = 4
 
@@ -31,12 +31,13 @@ name = ["u_buffer*/u_ram/u_macro/addr0", "u_buffer*/u_ram/u_macro/wmask0", "u_bu
 reason = "the SRAM's 0.04 ns transition limit on address and mask pins is met by no cell at the slow corner; the SDC's 1.5 ns limit holds them"
 
 # PORTS THAT THE LIMITS LEAVE OPEN IN FUNC
-# In func the scan ports carry no data, so they only settle within the cycle.
+# In func the scan ports carry no data, so they only settle within the cycle,
+# less 1 ns for the neighbour's input.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 
@@ -49,3 +50,44 @@ driver = "sky130_fd_sc_hd__buf_2"
 name = "*_rst_n"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
+
+# CLOCK-DOMAIN CROSSINGS
+# The register port's four-phase handshake: the request and the acknowledge
+# each cross through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank.core_ack", "u_port.state[0]"]
+reason = "request and acknowledge of the register port, each into a two-flop synchronizer"
+
+# Address, data and direction are held in port registers from the request
+# until the acknowledge, and read data in the core until the port takes it.
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.port_addr", "u_port.port_wdata", "u_port.port_write"]
+reason = "held by the port from the request until the acknowledge; the core takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank.core_rdata"]
+to = ["u_port.cfg_rdata"]
+reason = "held by the core until the request falls; the port takes it on its synchronized acknowledge"
+
+# Resets assert asynchronously and are released by their own synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every asynchronous reset from the pins"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the top's five chains after synthesis; chains 0 to 15 pass through the partitions"

@@ -22,8 +22,11 @@ SRAM_LEF = $(TOP_BUILD)/sram/$(SRAM).lef
 SRAM_LIB = $(TOP_BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(wildcard $(STRIPE_VIEWS)/pixel_stripe.lef)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+  $(PROJECT_ROOT)/build/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.gds
 export SLOW_MACRO_LIBS = $(SRAM_LIB) $(STRIPE_VIEWS)/pixel_stripe_slow.lib
 export FAST_MACRO_LIBS = $(SRAM_LIB) $(STRIPE_VIEWS)/pixel_stripe_fast.lib
+export TYPICAL_MACRO_LIBS = $(SRAM_LIB) $(STRIPE_VIEWS)/pixel_stripe_typical.lib
 
 # FLOORPLAN
 -include $(TOP_BUILD)/outline.mk
