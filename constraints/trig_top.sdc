@@ -98,12 +98,6 @@ if {$top_mode ne "func"} {
 if {$top_mode eq "shift"} {
   top_port_delay input core_clk reset {core_rst_n}
   top_port_delay input port_clk reset {port_rst_n}
-
-  # The tester holds both reset pins inactive while it shifts. Through the
-  # scan bypass each pin also reaches the other clock's acknowledge
-  # synchronizer, and that path is not timed against the other clock.
-  set_false_path -from [get_ports core_rst_n] -to [get_clocks port_clk]
-  set_false_path -from [get_ports port_rst_n] -to [get_clocks core_clk]
 } else {
   # The reset pins are asynchronous and feed the reset synchronizers, so they
   # are bounded like the crossings and have no removal check.

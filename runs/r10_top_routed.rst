@@ -86,11 +86,13 @@ Causes and what followed:
   With both added, ``signoff run --only crossings,equiv,sdc`` passes
   crossings and equivalence on the same layout.
 * The SDC check failed on the func budget of the scan ports (0 ns, which it
-  does not accept); they now get 1 ns. The shift-mode recovery misses are
-  the crossing bound applied to the reset pins' 20 ns shift budget, and the
-  SDC now takes each reset pin off the other clock in shift, since the
-  tester holds the resets while it shifts. The removal miss at the first
-  synchronizer stage is real and has no fix yet.
+  does not accept); they now get 1 ns, and the early sign-off's SDC check
+  passes. The shift-mode recovery misses are the crossing bound of
+  13.333 ns applied to the reset pins' 20 ns shift budget, where a reset
+  pin reaches the other clock's acknowledge synchronizer through the scan
+  bypass. Taking those paths off in shift left the crossing unbounded, which
+  sign-off rejects, so the constraint stands and the miss stays open, as does
+  the removal miss at the first synchronizer stage.
 * The partition's LEF was written again from run r08 after the top had
   been built on r07's views; a clean ``make signoff`` builds the top on the
   final views.
