@@ -114,8 +114,8 @@ The partition's sample pins are on its south edge, its hit pins on its north
 edge at the corner towards the centre, and clock, reset, configuration and
 scan pins on its north edge.
 
-``make check-budgets`` times every port of every instance in the placed top
-against this table. On the first placed top (ideal clocks) 268 of 948 ports
+``make check-budgets`` times every port of every instance in the top against
+this table. On the final top (run r10, placement parasitics) 13 of 948 ports
 miss at the slow corner and none at the fast corner:
 
 .. list-table::
@@ -127,45 +127,59 @@ miss at the slow corner and none at the fast corner:
      - u_stripe1
      - u_stripe2
      - u_stripe3
-   * - ``dig`` in
-     - 6.0
-     - 8.02
-     - 7.81
-     - 7.53
-     - 7.82
+   * - ``dig_sample`` in
+     - 8.5
+     - 5.94
+     - 8.03
+     - 7.69
+     - 5.94
+   * - ``dig_valid``, ``dig_slot`` in
+     - 10.0
+     - 10.42
+     - 8.86
+     - 8.34
+     - 9.87
    * - ``cfg`` in
-     - 3.5
-     - 2.56
-     - 2.75
-     - 4.94
-     - 5.64
+     - 9.0
+     - 5.58
+     - 4.91
+     - 6.22
+     - 6.95
    * - ``core_rst_n`` in
-     - 4.0
-     - 5.26
-     - 4.60
-     - 4.67
-     - 4.71
+     - 6.0
+     - 4.09
+     - 3.46
+     - 3.52
+     - 4.47
    * - ``hit`` out
      - 6.0
-     - 5.94
-     - 2.68
-     - 4.56
-     - 5.75
-   * - ``scan`` in
+     - 3.71
+     - 4.55
+     - 5.03
+     - 5.02
+   * - ``scan_in`` in (func)
      - 6.0
-     - 8.79
-     - 8.25
-     - 7.00
-     - 6.23
+     - 6.83
+     - 5.56
+     - 3.38
+     - 2.19
+   * - ``scan_out`` out (func)
+     - 6.0
+     - 7.15
+     - 6.97
+     - 2.78
+     - 2.67
 
-The sample inputs take 2.2 to 2.7 ns from the pin to the partition against
-the 0.4 ns planned, so either the south strip's buffers or the budget must
-change before the tree is built.
+The misses are ``dig_slot[1]`` of ``u_stripe0``, which runs 3.1 mm from the
+south centre through the band, and the func-mode scan ports of the west
+pair, whose pins are on the east edge.
 
 Views
 -----
 
-``make handoff`` collects the GDS, LEF, Liberty (slow, fast, typical),
-netlist, SPEF and SDC of each level into ``build/handoff``. The views exist
-only after routing, which has not closed yet, so no view has been handed
-over. Figures that rest on the SRAM's typical-only Liberty are estimates.
+``make handoff`` collects the GDS, LEF, Liberty (slow, fast, typical, each
+written in a session of its own), netlist, SPEF and SDC of each level into
+``build/handoff``. It was run on the layouts of runs r08 and r10, which are
+not signed off. The top's Liberty is written with the SDC's driving cell on
+its clock pins, so its arcs carry that cell's delay. Figures that rest on
+the SRAM's typical-only Liberty are estimates.

@@ -100,5 +100,14 @@ an estimate.
      - 
      - 
      - 5114.28 x 1022.72 um
+   * - r10
+     - trig_top, band outline, columns without rows
+     - 6_final, full sign-off
+     - -0.483
+     - -0.73
+     - met
+     - 0
+     - 282 (router)
+     - 5114.28 x 1022.72 um, 16.1% of the free area
 
 Function runs are recorded in ``doc/verification.rst``.

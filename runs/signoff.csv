@@ -13,3 +13,18 @@ pixel_stripe,setup_slack_ns,-1.04948
 pixel_stripe,synth_cells,17333
 pixel_stripe,timed_endpoints,27088
 pixel_stripe,wire_length_um,1.31715e+06
+trig_top,bench_frame_cycles,8
+trig_top,bench_trigger_latency_cycles,10
+trig_top,cell_area_um2,300994
+trig_top,core_area_um2,5.19704e+06
+trig_top,die_area_um2,5.23048e+06
+trig_top,excepted_endpoints,618
+trig_top,exceptions,10
+trig_top,hold_slack_ns,-0.396939
+trig_top,max_delays_ns,13.333
+trig_top,period_ns,13.333
+trig_top,power_mw,137.777
+trig_top,setup_slack_ns,-16.6672
+trig_top,synth_cells,15556
+trig_top,timed_endpoints,21371
+trig_top,wire_length_um,2.4991e+06

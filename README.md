@@ -12,7 +12,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 The picture shows the routed top (run r10): the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, all in the band
-above the row. It is made by `make trig_top-image` (`flow/trig_top/image.py`)
+above the row. It is made by `make trig_top-layout-image` (`flow/trig_top/image.py`)
 from the final layout and copied here.
 
 **The design is not signed off.** Both levels have been through routing, GDS
@@ -70,7 +70,9 @@ Verilator, Icarus Verilog and KLayout, with sky130A under `$PDK_ROOT`.
 | `make flat-timing`, `make flat-timing-selftest` | both levels' final netlists and parasitics timed flat at both corners and modes |
 | `make clock-report`, `make utilization` | clock insertion, skew and slew at every corner and mode, and utilization at the start and at the end, each with a self-test |
 | `make signoff` | every level to GDS, the sign-off command at each and all the scripts above on the final layouts |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level (needs routed levels) |
+| `make trig_top-finish`, `make pixel_stripe-views` | the top to GDS, and the partition to GDS with its views, one corner a session |
+| `make trig_top-sources`, `make trig_top-layout-image` | the IR-drop feed points and the layout picture, from the top's final layout |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
 
 `build/` is a link to a folder outside the checkout, made by hand; CI makes a
 plain folder. Make follows file dates, so a fresh checkout reruns every stage
