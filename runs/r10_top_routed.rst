@@ -47,9 +47,14 @@ Sign-off, in brief:
                    capacitance: SRAM dout1 pins up to 118 fF (at most 27.56)
    FAIL  clocks    port skew 0.696 ns at ss (at most 0.5); clock slew at tt 284 ps (at most 150)
    FAIL  macros    the partition's LEF differs from the one the layout was made with
+   FAIL  drc       220 of 'm4.1 : min. m4 width : 0.3um' at (3008.32, 537.63), (3505.12, 519.95) ...
+   FAIL  lvs       macro/pixel_stripe: 30 faults at the macro's edge: a wire touches its
+                   inner met1 at (4243.96, 8.30) ...
    FAIL  crossings, equiv, rtl, sdc   configuration, see below
+   FAIL  levels    the partition's own run fails
    PASS  lock, size, design, structure, parasitics, grid, corners, placement, bench,
-         exceptions, constrained, coverage, power, gatesim, ir, mutants
+         exceptions, constrained, coverage, power, gatesim, ir, mutants, goals
+   SIGNOFF FAIL trig_top (not signed off): 17 passed
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +71,12 @@ Sign-off, in brief:
      - 282
    * - static IR drop
      - pass (fed at both ends of the met5 straps)
+   * - power (workload, partitions at their own 20.52 mW)
+     - 137.78 mW
+   * - KLayout DRC
+     - 220 markers, all m4.1
+   * - LVS
+     - the top's netlist matches; 30 faults at the partitions' edge
    * - gate-level simulation, coverage, mutants
      - pass
 
@@ -76,8 +87,11 @@ Causes and what followed:
   27.56 fF limit and three read paths miss setup. A buffer beside each pin,
   in rows kept in the channel for it, is the fix; it was not run.
 * The router's violations sit where the columns' wires meet the SRAM pins
-  and the clock tree's delay buffers at the columns' feet. The VSS shorts are
-  the south strip's upper rail touching the partitions' obstruction.
+  and the clock tree's delay buffers at the columns' feet. The VSS shorts
+  and the LVS faults are the south strip's upper rail (row top at 8.16 um,
+  rail to 8.40 um) touching the partitions' met1 obstruction, which starts
+  at 8.16 um; the partitions need to stand half a rail higher. The m4.1
+  markers are slivers of the grid's met4 straps at the columns' edges.
 * The antenna nets were left when the post-route antenna rounds were
   dropped, and slew and capacitance misses have no repair after routing.
 * Crossings, equivalence and the RTL comparison failed for want of
@@ -97,6 +111,7 @@ Causes and what followed:
   been built on r07's views; a clean ``make signoff`` builds the top on the
   final views.
 
-Not run on this layout: an ECO for the remaining violations, and DRC and LVS
-finished after this record was written only if ``runs/signoff.csv`` shows
-them.
+Not run on this layout: an ECO for the remaining violations. Equivalence,
+crossings and the SDC check were run again on the same layout with the
+corrected configuration (``signoff run --only rtl,equiv,crossings,sdc``),
+and all four pass.

@@ -32,7 +32,7 @@ partition, r10 for the top) on the frozen RTL, and from the testbench.
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -1.049 ns (72 endpoints, one routed net); top WNS -0.483 ns (3 SRAM read paths) | r08, r10 |
 | hold at ff, 0.05 ns | met | met at both levels, both modes (partition +0.134 ns) | r08, r10 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func ff and shift ff clean; func ss setup -1.039 ns (partition inside), worst boundary path -0.427 ns (`dig_slot` to `u_stripe0`); shift ss fails on the reset pins | `make flat-timing` |
+| flat timing, both levels with their SPEF | clean at ss and ff | func ff clean; func ss setup -1.039 ns (inside the partitions), worst boundary path -0.427 ns (`dig_slot` to `u_stripe0`); shift fails at both corners on the reset pins | `make flat-timing` |
 | port clock, scan shift | 25 MHz, 20 MHz | met in both modes, but for the shift-mode reset checks (open) | r10 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
