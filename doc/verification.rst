@@ -93,8 +93,10 @@ Results on the frozen RTL (run r09) at depth 6:
      - all 4 partition chains (1598 to 1599 flops) and all 21 top chains
        pass, every scan flop on exactly one chain; the self-test's two
        broken chains fail
-   * - scan shift, the partition's final netlist (run r08)
-     - all 4 chains pass (1618 to 1619 flops)
+   * - scan shift, final netlists (partition of run r08, top of run r10)
+     - the partition's 4 chains pass (1618 to 1619 flops); the top's 21
+       chains pass with the partitions' final netlists inside (688 s of
+       simulation)
    * - gate-level simulation by the sign-off command, the partition's
        synthesized and final netlists in the top bench
      - first run (r07) failed with one seed: the trigger result registers
