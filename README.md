@@ -17,8 +17,12 @@ from the final layout and copied here.
 
 **The design is not signed off.** Both levels have been through routing, GDS
 and a full `signoff run`, and the RTL is frozen (run r09). The partition
-misses setup by 1.05 ns on one routed net, and the top's detailed routing
-ends with violations in the columns beside the SRAMs. Every miss is listed
+misses setup by 1.05 ns on one routed net. Three attempts at its timing
+(the plain flow, a repair on the routed database that crashed inside
+OpenROAD, and a 0.4 ns flow margin) missed, and the best figure was
+-0.483 ns (run r07), limited by the flow's estimate being 0.42 ns more
+optimistic than sign-off's extraction and by no repair after routing. The
+top's detailed routing ends with violations in the columns beside the SRAMs. Every miss is listed
 with its figure and cause in `signoff/pending`. That list also notes that
 the locked cell counts (30,000 a partition, 32,000 for the top) are twice
 the requirements' estimates.
