@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+# OUTLINE AT RTL FREEZE
+# The partition starts at 48% utilization: 543,446 um2 at freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 548000

@@ -92,3 +92,11 @@ max = 8
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 11
+
+# OUTLINE AT RTL FREEZE
+# Partitions at 48% (4 x 543,446 um2), SRAMs with 2.5 um halos
+# (4 x 289,008 um2) and the top's 199,687 um2 of cells at 44% of what is
+# left (453,834 um2): 3,783,651 um2, or about 4350 x 870 um at 5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 3790000
