@@ -262,68 +262,91 @@ Floorplan
 The outline is 5:1 with the digitizer on the south edge and readout on the
 north edge. West to east the row is
 
-``bay | P0 | ch | P1 | gap | S0 | pair | S1 | centre | S2 | pair | S3 | gap | P2 | ch | P3 | bay``
+``P0 | ch | P1 | gap | S0 | pair | S1 | centre | S2 | pair | S3 | gap | P2 | ch | P3``
 
 where ``Pn`` is ``u_stripe<n>`` and ``Sn`` is stripe ``n``'s SRAM. The row
-stands on the south edge, and a band of top logic of one height runs along
-the whole north side, over partitions and SRAMs alike.
+stands on a south strip of two rows, and a band of top logic runs along the
+north side. Over the partitions the band is only as tall as its busiest cut
+needs. Over the SRAMs it is taller, because the partitions stand at nearly
+the full die height and the SRAMs do not.
 
-* Partitions stand on a south strip of two rows that holds the buffers of their
-  own sample pins. A partition's hit pins sit on its north edge at the corner
-  towards the centre, so the hit bus enters the north band directly and the
-  gap beside the SRAM carries only the SRAM's write pins. ``P2`` and ``P3`` are
-  mirrored about the y axis, so every partition's hit pins face the centre. The channels between ``P0`` and ``P1``
-  (and ``P2`` and ``P3``) are plain channels of at most 30 um.
+* The south strip holds the buffers of the sample ports under their
+  partition pins. Partitions stand 0.48 um above it, so that the strip's
+  upper rail keeps its spacing to their met1 obstruction.
+* A partition's hit pins are on its edge towards the centre, in the part
+  that stands above the SRAMs' halo. The inner partition's hits enter the
+  strip over the SRAMs directly, and the outer partition's hits come up the
+  30 um channel between the pair and cross the inner partition in the band.
+  ``P2`` and ``P3`` are mirrored about the y axis, so every partition's hit
+  pins face the centre. Clock, reset, configuration and scan pins are on the
+  north edge.
 * The SRAMs stand as columns rotated by 90 degrees (416.54 um wide, 683.1 um
   tall). One long side carries port 0's inputs, the other ``dout1`` and
-  ``clk1``. Each pair turns its read sides towards a shared channel, and
-  ``S0`` and ``S3`` face their write sides to a gap, ``S1`` and ``S2`` theirs
-  to the centre. The columns carry wires only: a soft blockage keeps the
-  placer out of every column below the band, and the capture registers stand
-  in the band at the top of their channel, up to about 700 um from the
-  ``dout1`` pins (about 0.8 ns at the slow corner, inside the half cycle).
-* The north band above the SRAMs holds each stripe's ``stripe_buffer`` in its
-  lower half and its matcher, fenced, in its upper half, both above the
-  stripe's own SRAM and in camera-column order. Over the partitions the band
-  carries the outer partition's hit bus over the inner one, with clock,
-  reset, scan and configuration nets.
-* The centre column holds ``match_select``, ``trigger_control``,
+  ``clk1``. Each pair turns its read sides towards a shared 75 um channel,
+  whose rows hold only the 64 registers that capture the pair's ``dout1``,
+  fenced beside their pins. ``S0`` and ``S3`` face their write sides to a
+  30 um gap, ``S1`` and ``S2`` theirs to the centre. The gaps and the centre
+  carry wires only below the strip.
+* The strip above the SRAMs holds each stripe's ``stripe_buffer`` in its
+  lower half and its matcher, fenced, in its upper half, in camera-column
+  order. The band over the partitions carries the outer partition's hits,
+  the configuration write, the register port and the scan nets.
+* The centre column holds the cross-stripe selection, ``trigger_control``,
   ``readout_stream``, ``timebase`` and the output registers under the north
-  pins. End bays hold the west edge's register port and the east edge's scan
-  pins.
+  pins. The register port's pins are on the west edge and the scan pins on
+  the east edge, beside the band.
 
 Partitions and SRAMs block met1 to met4 over their whole area, and met5
-carries no signals, so every top net runs in the north band, the channels and
-the south strip. The band's height is set by the busiest cut through it, not
-by area. The first placement on an outline sized by area and row width (run
-r05 in the run records) had a band of 202 um above the SRAMs and up to 601
-nets across one cut, and global routing overflowed by 77,226. A cut is crossed
-on met3 (0.68 um pitch, 80% usable) and on part of met1 between the cells'
-own wiring, about 1.9 tracks per micron together, so the band is made 330 um
-tall above the SRAMs' halo (about 630 tracks).
+carries no signals, so every top net runs in the band, the strip, the
+columns and the south strip. A horizontal cut is crossed on met3 (0.68 um
+pitch) and on part of met1 between the cells' own wiring. We count 80% of
+met3 and a third of met1 as usable, about 1.9 tracks per micron.
 
-The columns between the blocks are sized by their vertical nets, with met2
-and met4 giving about 2.6 tracks per micron at 80%. A gap carries the SRAM's
-48 port-0 nets (30 um, about 78 tracks), a pair channel the read data,
-addresses and clocks of two SRAMs, about 90 nets (75 um, about 195 tracks),
-and the centre the write nets of ``S1`` and ``S2`` (64 um). Partitions of a
-pair abut, since every pin that the top reaches lies on a partition's north
-or south edge, and the end bays are dropped, since the west and east pins
-stand beside the band. Each SRAM keeps a halo of
-2.5 um on its sides and top, and stands on the south strip, whose edge carries
-no SRAM pin.
+The first full pass (runs r05 to r10) sized the band for its widest cut, up
+to 634 nets, most of them buses that the function did not need at full
+width across the die. At closure these were narrowed (run r11):
 
-The outline script computes the die from the band: die height = SRAM height +
-halo + band + core margins, rounded to whole rows, and width = 5 x height.
-The partitions then widen until the row fills the die, and their height
-follows from their area at 48%, which gives the band over them too. With the
-depth-6 partition this is a die of 5114.28 x 1022.72 um and partitions of
-786.60 x 690.88 um. The outline sized by area alone (4330 x 866 um) or by the
-row at full partition height (4502 x 900 um) cannot hold the band, so the
-top's own cells start at about 11% of the area left free by partitions, SRAMs
-and halos, not the 44% of the requirements. The matchers are fenced because
-the placer, left free, gathered all four in the middle of the band, where
-their nets to the stripe buffers crossed the busiest cuts.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - bus
+     - before
+     - after
+     - where it crosses
+   * - per-class matcher results into the selection
+     - 288
+     - 48
+     - every cut towards the centre
+   * - partition configuration
+     - 80
+     - 20
+     - every cut over the partitions and the strip
+   * - read data into the readout
+     - 128
+     - 64
+     - the cuts beside the centre
+
+The mouth at the inner partition's centre-side edge then carries the outer
+partition's 64 hits, the 20 configuration nets, the 44 register-port nets,
+about 16 scan nets and a few clock, reset and enable nets, about 150 in all.
+At 1.9 tracks per micron that needs 79 um, and the band over the partitions
+is made 92 um (a whole number of rows), with room for its own buffers.
+
+The outline script then computes the die from the row: 5 x height = the
+four partition widths + 2,020 um of SRAMs, halos, channels, gaps, pairs and
+centre, with partition height = die height - band - south strip, and the
+partition at 48% of its area. With the depth-6 partition this gives a die
+of 4651.52 x 930.24 um (4.33 mm2) and partitions of 655.04 x 829.12 um. The
+strip over the SRAMs is then 234 um tall, over twice what its widest cut
+needs. The top's own cells start at about 22% of the area left free by
+partitions, SRAMs and halos, against the 44% of the requirements, because
+the row sets the width.
+
+The outline that 48% and 44% give is 3.79 mm2 (the locked goal on the die
+area). The row cannot reach it at any band height: its SRAMs, halos and
+columns take about 1,966 um, and with no band at all it gives about
+3.95 mm2. The miss is listed with this cause.
 
 Clock, power and scan
 ---------------------

@@ -27,12 +27,20 @@ PLAN = {
 # bays go, since every pin that the top reaches lies on a partition's north
 # or south edge and the west and east pins stand beside the band; the width
 # goes to the columns beside the SRAMs, whose vertical nets overflowed.
+# The cuts attempt follows the buses narrowed at closure: partitions stand at
+# nearly full height with their hit pins on the edge towards the centre, the
+# outer partition's hits come up the channel between the pair, and the band
+# over the partitions is sized by the mouth at the inner partition's edge
+# (about 150 nets at 1.9 tracks per micron, with room for the band's own
+# buffers). The row rule then sets the die, which leaves the strip above the
+# SRAMs taller than its cuts need.
 ATTEMPTS = {
     "plan": {},
     "north_pins": {"bay": 0.0},
     "abutted": {"bay": 0.0, "channel": 0.0},
     "narrow": {"bay": 0.0, "channel": 0.0, "centre": 30.0, "gap": 15.0},
     "strip": {"strip": 330.0, "bay": 0.0, "channel": 0.0, "gap": 30.0, "pair": 75.0, "centre": 64.0},
+    "cuts": {"north": 90.0, "bay": 0.0, "channel": 30.0, "gap": 30.0, "pair": 75.0, "centre": 64.0},
 }
 
 PARTITION_UTILIZATION = 0.48
@@ -43,6 +51,11 @@ ROW_HEIGHT = 2.72
 TRACK_PAIR = 0.92          # met2 and met4 pitches both divide it
 MARGIN_X = 6 * SITE_WIDTH
 MARGIN_Y = ROW_HEIGHT
+# Partitions stand this far above the south strip, so that the strip's upper
+# rail (0.48 um wide, centred on the row edge) keeps the met1 spacing to
+# their obstruction.
+PARTITION_LIFT = 0.48
+HIT_PIN_CLEARANCE = 10.0   # lowest hit pin above the SRAMs' halo
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PARTITIONS = 4
 SRAMS = 4
@@ -137,6 +150,7 @@ def outline(widths, partition_area, top_area, sram):
 
     # Row rule: 5 H = fixed + 4 A / (H - north - south), a quadratic in the
     # partition height.
+    south += PARTITION_LIFT
     b = ASPECT * (north + south) - fixed
     height = (-b + math.sqrt(b * b + 4 * ASPECT * PARTITIONS * partition_area)) / (2 * ASPECT)
     row_die = (ASPECT * (height + north + south), height + north + south)
@@ -147,7 +161,8 @@ def outline(widths, partition_area, top_area, sram):
     area_die = (ASPECT * area_height, area_height)
 
     if widths["strip"] > 0:
-        return strip_outline(widths, partition_area, top_area, sram, row_die, area_die, fixed, south)
+        return strip_outline(widths, partition_area, top_area, sram, row_die, area_die, fixed,
+                             south - PARTITION_LIFT)
 
     # Snap to whole rows and find the first outline that meets both rules.
     rows = math.floor((min(row_die[1], area_die[1]) - 2 * MARGIN_Y) / ROW_HEIGHT)
@@ -178,13 +193,14 @@ def outline(widths, partition_area, top_area, sram):
         "binding": "row" if row_area >= area_area else "area",
         "die": (die_width, die_height),
         "core": core,
-        "south": south,
+        "south": south - PARTITION_LIFT,
         "north": north,
         "partition": (partition_width, partition_height),
         "partition_utilization": partition_area / (partition_width * partition_height) * PARTITION_UTILIZATION,
         "centre": widths["centre"] + die_width - row_width,
         "free_area": free_area,
         "start_density": top_area / free_area,
+        "strip": die_height - MARGIN_Y - (south - PARTITION_LIFT) - sram_height - widths["halo"],
     }
 
 
@@ -227,6 +243,7 @@ def strip_outline(widths, partition_area, top_area, sram, row_die, area_die, fix
         "centre": widths["centre"] + die_width - row_width,
         "free_area": free_area,
         "start_density": top_area / free_area,
+        "strip": widths["strip"],
     }
 
 
@@ -280,13 +297,14 @@ def main():
     print(f"  centre     {result['centre']:.2f} um between halos, at least {widths['centre']:.2f}")
     print(f"  partition  {result['partition'][0]:.2f} x {result['partition'][1]:.2f} um, "
           f"{result['partition_utilization']:.1%} utilization")
+    print(f"  strip      {result['strip']:.2f} um above the SRAMs' halo, {result['north']:.2f} um over the partitions")
     print(f"  top start density {result['start_density']:.1%} of {result['free_area']:.0f} um2 free "
           f"(target {TOP_UTILIZATION:.0%})")
 
     # In the strip outline the free area is several times the cells' need, and
     # a placement density of 44% would pack each unit into a block whose own
     # wiring fills met1 and met3 (met1 at 94% in the first top placement).
-    if result["binding"] == "strip":
+    if result["binding"] == "strip" or args.attempt == "cuts":
         density = result["start_density"] + 0.20
     else:
         density = max(TOP_UTILIZATION, result["start_density"] + 0.10)
@@ -303,6 +321,8 @@ def main():
         "ROW_CENTRE = {:.2f}".format(widths["centre"]),
         "SRAM_HALO = {:.2f}".format(widths["halo"]),
         "SOUTH_STRIP = {:.2f}".format(result["south"]),
+        "PARTITION_LIFT = {:.2f}".format(PARTITION_LIFT),
+        "PARTITION_HIT_LOW = {:.2f}".format(sram[1] + widths["halo"] + HIT_PIN_CLEARANCE - PARTITION_LIFT),
         "NORTH_REGION = {:.2f}".format(result["north"]),
         "PARTITION_TARGET_UTILIZATION = {:.2f}".format(PARTITION_UTILIZATION),
         "TOP_TARGET_UTILIZATION = {:.2f}".format(TOP_UTILIZATION),

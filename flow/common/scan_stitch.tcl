@@ -41,6 +41,30 @@ set band [expr {4 * 2.72 * [$block getDbUnitsPerMicron]}]
 foreach clock [dict keys $chain_map] {
   set flops($clock) {}
 }
+
+# COLUMNS BESIDE THE MACROS
+# Flops below the lowest macro top stand in narrow columns, and no track
+# crosses a macro, so each column's flops form one segment that runs down
+# its west half and back up its east half, entering and leaving at the
+# column's top. The segment takes the place of one flop in the bands above.
+set column_top 0
+set macro_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set column_top [expr {$macro_edges eq {} ? [$box yMax] : min($column_top, [$box yMax])}]
+  lappend macro_edges [$box xMin] [$box xMax]
+}
+set macro_edges [lsort -integer -unique $macro_edges]
+
+proc column_of {x edges} {
+  set column 0
+  foreach edge $edges {
+    if {$x >= $edge} { incr column }
+  }
+  return $column
+}
+
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   set clock [clock_port $inst]
@@ -48,8 +72,31 @@ foreach inst [$block getInsts] {
     utl::error FLW 9001 "Scan flop [$inst getName] is clocked from '$clock', which SCAN_CHAINS does not name."
   }
   lassign [$inst getLocation] x y
+  if {$y < $column_top} {
+    lappend columns($clock,[column_of $x $macro_edges]) [list $x $y $inst]
+    continue
+  }
   set row [expr {int($y / $band)}]
   lappend flops($clock) [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+
+foreach key [array names columns] {
+  lassign [split $key ,] clock column
+  set members $columns($key)
+  set xs [lmap member $members { lindex $member 0 }]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set down {}
+  set up {}
+  foreach member $members {
+    lassign $member x y inst
+    if {$x <= $middle} { lappend down [list $y $inst] } else { lappend up [list $y $inst] }
+  }
+  set segment {}
+  foreach entry [lsort -integer -decreasing -index 0 $down] { lappend segment [lindex $entry 1] }
+  foreach entry [lsort -integer -increasing -index 0 $up] { lappend segment [lindex $entry 1] }
+  set row [expr {int($column_top / $band)}]
+  lappend flops($clock) [list $row [expr {$row % 2 ? -$middle : $middle}] $segment]
+  puts [format "Scan column %s of %s: %d flops in one segment" $column $clock [llength $segment]]
 }
 
 # CHAIN ENDS
@@ -77,8 +124,8 @@ proc output_net {inst block} {
 foreach clock [dict keys $chain_map] {
   set indices [dict get $chain_map $clock]
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]] {
-    lappend ordered [lindex $entry 2]
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $flops($clock)]] {
+    lappend ordered {*}[lindex $entry 2]
   }
   set count [llength $ordered]
   set chains [llength $indices]

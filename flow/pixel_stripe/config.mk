@@ -16,6 +16,7 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/pixel_stripe_flow.sdc
 OUTLINE_MK = $(PROJECT_ROOT)/build/trig_top/outline.mk
 export PARTITION_WIDTH := $(shell sed -nE 's/^(export )?PARTITION_WIDTH *:?= *//p' $(OUTLINE_MK) 2>/dev/null)
 export PARTITION_HEIGHT := $(shell sed -nE 's/^(export )?PARTITION_HEIGHT *:?= *//p' $(OUTLINE_MK) 2>/dev/null)
+export PARTITION_HIT_LOW := $(shell sed -nE 's/^(export )?PARTITION_HIT_LOW *:?= *//p' $(OUTLINE_MK) 2>/dev/null)
 export STRIPE_CORE_HEIGHT = 840
 export STRIPE_UTILIZATION = 0.48
 export PRE_FLOORPLAN_TCL = $(STRIPE_DIR)/outline.tcl

@@ -1,6 +1,6 @@
 # EDGES AND TRACKS
 # Pins sit on met2 tracks (pitch 0.46, offset 0.23) on the south and north
-# edges.
+# edges, and on met3 tracks (pitch 0.68, offset 0.34) on the east edge.
 global die_width die_height
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -32,6 +32,7 @@ proc place_along {names edge from to} {
     switch $edge {
       south { place_pin -pin_name $name -layer met2 -location [list [on_track $position 0.46 0.23] 0.5] -pin_size {0.28 1.0} -force_to_die_boundary }
       north { place_pin -pin_name $name -layer met2 -location [list [on_track $position 0.46 0.23] [expr {$die_height - 0.5}]] -pin_size {0.28 1.0} -force_to_die_boundary }
+      east { place_pin -pin_name $name -layer met3 -location [list [expr {$die_width - 0.5}] [on_track $position 0.68 0.34]] -pin_size {1.0 0.3} -force_to_die_boundary }
     }
     set position [expr {$position + $step}]
   }
@@ -42,17 +43,18 @@ proc place_along {names edge from to} {
 set south [concat [bit_order dig_sample*] [bit_order dig_valid] [bit_order dig_slot*]]
 place_along $south south 10.0 [expr {$die_width - 10.0}]
 
-# NORTH: HIT BITS AT THE CORNER TOWARDS THE CENTRE
-# The hit bus leaves straight into the top's north band, which keeps the
-# gap beside the SRAM free for the SRAM's own write pins.
-set north_east [expr {$die_width - 10.0}]
-place_along [lreverse [bit_order hit*]] north [expr {$north_east - 63 * 1.84}] $north_east
+# EAST: HIT BITS ABOVE THE SRAMS
+# The east edge faces the centre in every copy. Its upper part stands above
+# the SRAMs' halo, so the inner partition's hits enter the strip over the
+# SRAMs directly, and the outer partition's come up the channel of the pair.
+set hit_low [expr {[info exists ::env(PARTITION_HIT_LOW)] && $::env(PARTITION_HIT_LOW) ne "" ? $::env(PARTITION_HIT_LOW) : 0.8 * $die_height}]
+place_along [lreverse [bit_order hit*]] east $hit_low [expr {$die_height - 10.0}]
 
 # NORTH: CLOCK, RESET, CONFIGURATION AND SCAN
 place_along {core_clk} north [expr {$die_width / 2}] [expr {$die_width / 2}]
 place_along {core_rst_n} north [expr {$die_width / 2 + 5.0}] [expr {$die_width / 2 + 5.0}]
 set north {}
-foreach group {cfg_rate_enable cfg_rate_interval* cfg_rate_low* cfg_rate_high* cfg_thr_init* cfg_thr_min* cfg_thr_max* cfg_thr_step* scan_en scan_in* scan_out*} {
+foreach group {cfg_* scan_en scan_in* scan_out*} {
   lappend north {*}[bit_order $group]
 }
-place_along $north north [expr {0.1 * $die_width}] [expr {0.45 * $die_width}]
+place_along $north north [expr {0.55 * $die_width}] [expr {0.9 * $die_width}]

@@ -30,7 +30,7 @@ export TYPICAL_MACRO_LIBS = $(SRAM_LIB) $(STRIPE_VIEWS)/pixel_stripe_typical.lib
 
 # FLOORPLAN
 -include $(TOP_BUILD)/outline.mk
-export DIE_AREA CORE_AREA SOUTH_STRIP NORTH_REGION SRAM_HALO
+export DIE_AREA CORE_AREA SOUTH_STRIP NORTH_REGION SRAM_HALO PARTITION_LIFT
 export ROW_ATTEMPT ROW_BAY ROW_CHANNEL ROW_GAP ROW_PAIR ROW_CENTRE
 export PARTITION_TARGET_UTILIZATION TOP_TARGET_UTILIZATION
 export PLACE_DENSITY = $(TOP_PLACE_DENSITY)
@@ -52,19 +52,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 
 # ROUTING
-# The band above the row is the only place for top nets. Met1 and met2 keep
+# The band and the strip are the only place for top nets. Met1 and met2 keep
 # the platform's 0.2: at 0.45 on met1 global routing after the tree
-# overflowed by 7,605, against 2,011 on the placement at 0.2. Met3 and met4
-# keep nearly all their tracks for the long buses.
+# overflowed by 7,605, against 2,011 on the placement at 0.2 (run r06). Met3
+# and met4 keep nearly all their tracks for the long buses.
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
-# Detailed routing reaches about 290 violations by its tenth pass and then
-# stays there, and each round of antenna repair after it doubled them (295,
-# 590, 874), so the router stops after twelve passes and the antennas are
-# repaired once, after global routing, with margin.
-export DETAILED_ROUTE_END_ITERATION = 12
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # SCAN
 # Chains 0 to 15 are inside the partitions.

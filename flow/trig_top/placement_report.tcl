@@ -48,10 +48,35 @@ set cuts [list \
   "S1/centre cut" [[$s1 getBBox] xMax] \
   "centre/S2 cut" [[$s2 getBBox] xMin] \
   "east mouth (P2 west edge)" [[$p2 getBBox] xMin]]
+# A net's bus is its name without bit indices, traced back through buffers
+# and inverters to the net that the logic drives. Nets that synthesis named
+# are counted by the module of their driver.
+proc net_bus {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; break }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]} break
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  regsub -all {\\?\[\d+\\?\]} [$net getName] {} bus
+  if {[regexp {^(.*/)?(_\d+_|net\d+)$} $bus]} {
+    set module "top"
+    if {$driver ne ""} { regexp {^(.*)/[^/]+$} [[$driver getInst] getName] -> module }
+    set bus "$module (internal)"
+  }
+  return $bus
+}
+
 set spans {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-  lappend spans [net_span $net]
+  lappend spans [concat [net_span $net] [list [net_bus $net]]]
 }
 
 # A line through the strip is crossed on met3 (0.68 um pitch, 80% usable
@@ -64,11 +89,23 @@ foreach {name x} $cuts {
   set above 0
   set below 0
   foreach span $spans {
-    lassign $span x1 x2 y1 y2
+    lassign $span x1 x2 y1 y2 bus
     if {$x1 >= $x || $x2 <= $x} continue
     if {$y2 >= $strip_bottom} { incr above } else { incr below }
+    dict incr buses($name) $bus
   }
   puts [format "%-28s %10d %10d %10d" $name $above $below [expr {$above + $below}]]
+}
+
+# The same cuts by bus, widest first.
+foreach {name x} $cuts {
+  puts "\n$name, by bus"
+  if {![info exists buses($name)]} continue
+  set rows {}
+  dict for {bus count} $buses($name) { lappend rows [list $bus $count] }
+  foreach row [lrange [lsort -integer -decreasing -index 1 $rows] 0 24] {
+    puts [format "  %-44s %5d" {*}$row]
+  }
 }
 
 # CONGESTION

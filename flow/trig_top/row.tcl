@@ -177,11 +177,13 @@ proc place_row {} {
   set s0 [snap_up [expr {$p1 + $partition_width + $::env(ROW_GAP) + $halo}] $grid]
   set s1 [snap_up [expr {$s0 + $sram_width + 2 * $halo + $::env(ROW_PAIR)}] $grid]
 
-  # West half, then the mirror image for the east half.
-  place_at [lindex $partitions 0] R0 $p0 $south
-  place_at [lindex $partitions 1] R0 $p1 $south
-  place_at [lindex $partitions 2] MY [expr {$die_width - $p1 - $partition_width}] $south
-  place_at [lindex $partitions 3] MY [expr {$die_width - $p0 - $partition_width}] $south
+  # West half, then the mirror image for the east half. Partitions stand a
+  # rail's width above the south strip, clear of its upper rail.
+  set lifted [expr {$south + $::env(PARTITION_LIFT)}]
+  place_at [lindex $partitions 0] R0 $p0 $lifted
+  place_at [lindex $partitions 1] R0 $p1 $lifted
+  place_at [lindex $partitions 2] MY [expr {$die_width - $p1 - $partition_width}] $lifted
+  place_at [lindex $partitions 3] MY [expr {$die_width - $p0 - $partition_width}] $lifted
   place_sram [lindex $srams 0] west $s0 $south
   place_sram [lindex $srams 1] east $s1 $south
   place_sram [lindex $srams 2] west [expr {$die_width - $s1 - $sram_width}] $south

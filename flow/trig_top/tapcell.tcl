@@ -7,10 +7,11 @@
 # they are dropped.
 #
 # The columns between the blocks get no rows below the band either, so they
-# carry wires only. Cells left in the pair channels and gaps had nets to other
-# columns at their own height, which global routing could only take straight
-# across the SRAMs (run r06), and soft blockages there made global placement
-# diverge (GPL-0305).
+# carry wires only, except for the pair channels' capture registers. Cells
+# left free in the pair channels and gaps had nets to other columns at their
+# own height, which global routing could only take straight across the SRAMs
+# (run r06), and soft blockages there made global placement diverge
+# (GPL-0305).
 source [file join [file dirname [info script]] row.tcl]
 
 set block [ord::get_db_block]
@@ -39,8 +40,14 @@ foreach {west east} [list [lindex $partitions 0] [lindex $partitions 1] [lindex 
 }
 
 # Columns: the gaps between the blocks' keep-outs, up to the top of the
-# SRAMs' halo.
-set sram_top [expr {[[[lindex [row_macros sram] 0] getBBox] yMax] + $halo}]
+# SRAMs' halo. The two pair channels keep their rows for the read-data
+# capture registers, which fences.tcl reserves them for.
+set srams [row_macros sram]
+set sram_top [expr {[[[lindex $srams 0] getBBox] yMax] + $halo}]
+set pair_channels {}
+foreach {west east} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] [lindex $srams 3]] {
+  lappend pair_channels [expr {[[$west getBBox] xMax] + $halo}]
+}
 set spans {}
 foreach box $keepouts {
   lappend spans [list [lindex $box 0] [lindex $box 2]]
@@ -48,7 +55,7 @@ foreach box $keepouts {
 set reach -1
 foreach span [lsort -integer -index 0 $spans] {
   lassign $span x1 x2
-  if {$reach >= 0 && $x1 > $reach} {
+  if {$reach >= 0 && $x1 > $reach && $reach ni $pair_channels} {
     lappend keepouts [list $reach $core_bottom $x1 $sram_top]
   }
   set reach [expr {max($reach, $x2)}]
