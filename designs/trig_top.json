@@ -19,6 +19,7 @@
     "rtl/stripe_buffer.sv",
     "rtl/track_matcher.sv",
     "rtl/match_select.sv",
+    "rtl/read_pair.sv",
     "rtl/trigger_control.sv",
     "rtl/readout_stream.sv",
     "rtl/timebase.sv",

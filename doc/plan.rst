@@ -149,12 +149,17 @@ Top
        reads
    * - ``track_matcher`` (four)
      - the positions anchored in one stripe, one AND5 register each, reduced in
-       place to the lowest position of each class
+       place to the lowest position of each class, then to the stripe's lowest
+       class and its position
    * - ``match_select``
-     - lowest position across stripes, then the lowest class
+     - lowest class over the four stripe matches, then the lowest position,
+       without a register
    * - ``trigger_control``
      - recording states, start rules, window, expiry arming, finishing and the
        readout sequence
+   * - ``read_pair`` (two)
+     - read data multiplexer of one SRAM pair, ``u_pair0`` for ``S0`` and
+       ``S1``, ``u_pair1`` for ``S2`` and ``S3``
    * - ``readout_stream``
      - valid/ready output registers with a buffer that covers the SRAM read
        latency
@@ -174,10 +179,22 @@ arrive after the SRAM's falling edge, are captured at the next rising edge in
 rows beside the SRAM, and are subtracted on the same edge as the new column is
 added. The map therefore never holds a column for longer than the window.
 
-A position belongs to the stripe of its anchor pixel. Each stripe reduces its
-own positions to 8 classes of a valid bit and an 8-bit position, so only 72
-bits a stripe travel to the centre. A valid bit travels with every matcher
-stage and is cleared while recording is paused and at a trigger.
+A position belongs to the stripe of its anchor pixel. A match is chosen by the
+lowest class first and then by the lowest position, row before column. Each
+stripe therefore reduces its own positions to the lowest position of each
+class and then to its lowest class, and registers a valid bit, the 3-bit class
+and the 8-bit position. Only these 12 bits a stripe travel to the centre,
+where ``match_select`` compares class and row. Every stripe holds lower columns
+than the stripes to its right, so a tie goes to the left stripe, and the result
+equals a comparison of every class across all stripes. A valid bit travels
+with every matcher stage and is cleared while recording is paused and at a
+trigger.
+
+The two SRAMs of a pair face their read sides to a shared channel, and a
+``read_pair`` in that channel picks one of their two capture registers. Only
+32 read data nets a pair then reach ``readout_stream`` in the centre, instead
+of 64. The select is bit 0 of the readout's registered source, and the readout
+picks the pair with bit 1. Neither adds a register.
 
 The register port follows the state-machine practice document, "Padrões de
 projeto de máquina estado Vhdl para implementação confiável de lógica de

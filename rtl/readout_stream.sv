@@ -10,7 +10,8 @@ module readout_stream (
   input  logic [2:0]       trig_class,
   input  logic [7:0]       trig_position,
   input  logic [15:0]      trig_timestamp,
-  input  logic [3:0][31:0] stripe_data,     // capture registers of the ring buffers
+  input  logic [1:0][31:0] pair_data,       // read data of S0/S1 and S2/S3
+  output logic             pair_select,     // odd stripe, to both pairs
   output logic             credit,
   output logic             readout_done,
   output logic             ro_valid,
@@ -53,11 +54,15 @@ module readout_stream (
     source[2] <= source[1];
   end
 
+  // The pairs select between their own SRAMs in their channels, so only
+  // the pair is chosen here.
+  assign pair_select = source[2][0];
+
   always_comb begin
     if (source[2][2]) begin
       word = source[2][0] ? {16'd0, trig_timestamp} : {8'd0, readout_periods, 5'd0, trig_class, trig_position};
     end else begin
-      word = stripe_data[source[2][1:0]];
+      word = pair_data[source[2][1]];
     end
   end
 

@@ -1,4 +1,4 @@
-// Track positions anchored in one stripe and the lowest match of each class.
+// Track positions anchored in one stripe and the stripe's lowest match.
 module track_matcher #(
   parameter int STRIPE = 0
 ) (
@@ -11,8 +11,9 @@ module track_matcher #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic            map_valid,
   input  logic            keep,
-  output logic [7:0]      class_valid,
-  output logic [7:0][7:0] class_position    // {row, column}
+  output logic            match_valid,
+  output logic [2:0]      match_class,
+  output logic [7:0]      match_position    // {row, column}
 );
 
   // TRACK CLASSES
@@ -71,7 +72,10 @@ module track_matcher #(
   logic             state_valid;
   logic             match_clk;
   logic [7:0][63:0] match;
+  logic [7:0]       class_valid;
   logic [7:0][5:0]  lowest_index;
+  logic [2:0]       lowest_class;
+  logic [5:0]       match_index;
 
   // EDGE 6, ONE AND5 PER POSITION
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -127,8 +131,31 @@ module track_matcher #(
     always_ff @(posedge core_clk) begin
       lowest_index[k] <= lowest[5:0];
     end
-
-    assign class_position[k] = {lowest_index[k][5:2], 2'(STRIPE), lowest_index[k][1:0]};
   end
+
+  // EDGE 8, LOWEST CLASS OF THE STRIPE
+  always_comb begin
+    lowest_class = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (class_valid[k]) begin
+        lowest_class = 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= (|class_valid) & keep;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    match_class <= lowest_class;
+    match_index <= lowest_index[lowest_class];
+  end
+
+  assign match_position = {match_index[5:2], 2'(STRIPE), match_index[1:0]};
 
 endmodule

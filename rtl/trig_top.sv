@@ -69,10 +69,13 @@ module trig_top (
   logic                 expiry_armed;
   logic [255:0]         occupied;
   logic [3:0][31:0]     stripe_data;
+  logic [1:0][31:0]     pair_data;
+  logic                 pair_select;
   logic                 map_valid;
   logic                 keep;
-  logic [3:0][7:0]      stripe_valid;
-  logic [3:0][7:0][7:0] stripe_position;
+  logic [3:0]           stripe_valid;
+  logic [3:0][2:0]      stripe_class;
+  logic [3:0][7:0]      stripe_position;
   logic                 match;
   logic [2:0]           match_class;
   logic [7:0]           match_position;
@@ -332,8 +335,9 @@ module trig_top (
     .occupied       (occupied),
     .map_valid      (map_valid),
     .keep           (keep),
-    .class_valid    (stripe_valid[0]),
-    .class_position (stripe_position[0])
+    .match_valid    (stripe_valid[0]),
+    .match_class    (stripe_class[0]),
+    .match_position (stripe_position[0])
   );
 
   track_matcher #(
@@ -345,8 +349,9 @@ module trig_top (
     .occupied       (occupied),
     .map_valid      (map_valid),
     .keep           (keep),
-    .class_valid    (stripe_valid[1]),
-    .class_position (stripe_position[1])
+    .match_valid    (stripe_valid[1]),
+    .match_class    (stripe_class[1]),
+    .match_position (stripe_position[1])
   );
 
   track_matcher #(
@@ -358,8 +363,9 @@ module trig_top (
     .occupied       (occupied),
     .map_valid      (map_valid),
     .keep           (keep),
-    .class_valid    (stripe_valid[2]),
-    .class_position (stripe_position[2])
+    .match_valid    (stripe_valid[2]),
+    .match_class    (stripe_class[2]),
+    .match_position (stripe_position[2])
   );
 
   track_matcher #(
@@ -371,16 +377,15 @@ module trig_top (
     .occupied       (occupied),
     .map_valid      (map_valid),
     .keep           (keep),
-    .class_valid    (stripe_valid[3]),
-    .class_position (stripe_position[3])
+    .match_valid    (stripe_valid[3]),
+    .match_class    (stripe_class[3]),
+    .match_position (stripe_position[3])
   );
 
   match_select u_select (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
     .stripe_valid    (stripe_valid),
+    .stripe_class    (stripe_class),
     .stripe_position (stripe_position),
-    .keep            (keep),
     .match           (match),
     .match_class     (match_class),
     .match_position  (match_position)
@@ -425,6 +430,18 @@ module trig_top (
   );
 
   // READOUT
+  read_pair u_pair0 (
+    .select    (pair_select),
+    .read_data (stripe_data[1:0]),
+    .pair_data (pair_data[0])
+  );
+
+  read_pair u_pair1 (
+    .select    (pair_select),
+    .read_data (stripe_data[3:2]),
+    .pair_data (pair_data[1])
+  );
+
   readout_stream u_readout (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
@@ -436,7 +453,8 @@ module trig_top (
     .trig_class      (trig_class),
     .trig_position   (trig_position),
     .trig_timestamp  (trig_timestamp),
-    .stripe_data     (stripe_data),
+    .pair_data       (pair_data),
+    .pair_select     (pair_select),
     .credit          (credit),
     .readout_done    (readout_done),
     .ro_valid        (ro_valid),
