@@ -59,7 +59,8 @@ with ``dig_valid`` low changes nothing.
    * - ``sample_input``
      - registers the 80 sample bits, valid and slot at the south edge
    * - ``config_input``
-     - registers the rate loop's configuration at the north edge
+     - the partition's copies of the rate loop's configuration, written by
+       index from the north edge
    * - ``slot_pointer``
      - per-slot history pointer and fill count, shared by the eight lanes
    * - ``lane_history``
@@ -81,19 +82,71 @@ read as zero for each pixel's first ``BOXCAR_DEPTH`` valid visits. No hit is
 raised until the fill is complete, and the sum is exact from then on without a
 reset of the register file, the sums or the thresholds.
 
-The configuration crosses up to 2.5 mm of the die from the register bank, so
-the partition registers its ``cfg_*`` pins and the rate loop sees a change one
-cycle after the bank. The interface lets a register change reach the core at
-any edge within the transfer, and the acknowledge needs at least two
-``port_clk`` edges (80 ns), so the copy is always current before the host can
-see the acknowledge. Only ``rate_enable`` has a reset. The other copies follow
-the bank's reset values, which a core reset of at least four ``core_clk``
-cycles clocks into them.
+The configuration crosses up to 2.5 mm of the die from the register bank
+through the busiest cuts of the band, so it travels as an addressed write on
+20 nets rather than as the 80 bits of the registers. On the edge where a port
+write updates one of the rate loop's registers, the bank loads ``cfg_index``
+and the field's value at bit 0 of ``cfg_value``, and raises ``cfg_load`` for
+one cycle. The partition updates the indexed copy on ``cfg_load``, so the rate
+loop sees a change one cycle after the bank. The interface lets a register
+change reach the core at any edge within the transfer, and the acknowledge
+needs at least two ``port_clk`` edges (80 ns), so the copy is always current
+before the host can see the acknowledge. The bank keeps its own registers for
+read-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 16
+
+   * - index
+     - register
+     - width
+     - reset value
+   * - 0
+     - ``CTRL.rate_enable``
+     - 1
+     - 0
+   * - 1
+     - ``THR_INIT``
+     - 13
+     - 200
+   * - 2
+     - ``THR_MIN``
+     - 13
+     - 0
+   * - 3
+     - ``THR_MAX``
+     - 13
+     - 8191
+   * - 4
+     - ``THR_STEP``
+     - 8
+     - 4
+   * - 5
+     - ``RATE_INTERVAL``
+     - 16
+     - 1024
+   * - 6
+     - ``RATE_LOW``
+     - 8
+     - 1
+   * - 7
+     - ``RATE_HIGH``
+     - 8
+     - 4
+
+A copy changes only on a write, so every copy has an asynchronous reset to
+exactly the bank's reset value, and bank and partitions are cleared by the
+same core reset. ``cfg_load`` resets to 0. ``cfg_index`` and ``cfg_value``
+have no reset, because the partition reads them only with ``cfg_load``.
 
 Each partition port has one budget, the time outside the partition against
 ``core_clk`` at the mean arrival of the partition's registers, which the top's
 tree matches (see below). Every input group is registered at the partition's
-pins, so the partition needs under 1 ns of the rest.
+pins, so the partition needs under 1 ns of the rest. The configuration is the
+exception, because its index decode and load select come before the copies.
+They take 2.0 ns at the slow corner on the synthesized partition, which leaves
+1.6 ns of slack against the 9.0 ns budget.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +163,7 @@ pins, so the partition needs under 1 ns of the rest.
      - 10.0 ns
      - one pin set at the south centre feeds all four partitions, up to
        3.1 mm through the north band, 4.7
-   * - ``cfg_*``
+   * - ``cfg_load``, ``cfg_index[2:0]``, ``cfg_value[15:0]``
      - 9.0 ns
      - register at the centre 0.6, up to 2.5 mm 3.0, fan-out to four
        partitions 0.6, margin

@@ -8,14 +8,9 @@ module pixel_stripe #(
   input  logic        dig_valid,
   input  logic [2:0]  dig_slot,
   output logic [63:0] hit,
-  input  logic        cfg_rate_enable,
-  input  logic [15:0] cfg_rate_interval,
-  input  logic [7:0]  cfg_rate_low,
-  input  logic [7:0]  cfg_rate_high,
-  input  logic [12:0] cfg_thr_init,
-  input  logic [12:0] cfg_thr_min,
-  input  logic [12:0] cfg_thr_max,
-  input  logic [7:0]  cfg_thr_step,
+  input  logic        cfg_load,
+  input  logic [2:0]  cfg_index,
+  input  logic [15:0] cfg_value,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // The scan chains are stitched after synthesis, which connects scan_in.
@@ -62,27 +57,22 @@ module pixel_stripe #(
     .slot       (slot)
   );
 
-  // The configuration crosses the die from the register bank, so it is
-  // registered at the partition's pins and reaches the rate loop a cycle late.
+  // The bank sends each register write across the die on cfg_load, so the
+  // rate loop sees a change one cycle after the bank.
   config_input u_config (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .cfg_rate_enable   (cfg_rate_enable),
-    .cfg_rate_interval (cfg_rate_interval),
-    .cfg_rate_low      (cfg_rate_low),
-    .cfg_rate_high     (cfg_rate_high),
-    .cfg_thr_init      (cfg_thr_init),
-    .cfg_thr_min       (cfg_thr_min),
-    .cfg_thr_max       (cfg_thr_max),
-    .cfg_thr_step      (cfg_thr_step),
-    .rate_enable       (rate_enable),
-    .rate_interval     (rate_interval),
-    .rate_low          (rate_low),
-    .rate_high         (rate_high),
-    .thr_init          (thr_init),
-    .thr_min           (thr_min),
-    .thr_max           (thr_max),
-    .thr_step          (thr_step)
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_load      (cfg_load),
+    .cfg_index     (cfg_index),
+    .cfg_value     (cfg_value),
+    .rate_enable   (rate_enable),
+    .rate_interval (rate_interval),
+    .rate_low      (rate_low),
+    .rate_high     (rate_high),
+    .thr_init      (thr_init),
+    .thr_min       (thr_min),
+    .thr_max       (thr_max),
+    .thr_step      (thr_step)
   );
 
   // EDGE 2, HISTORY AND RUNNING SUMS

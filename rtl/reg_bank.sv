@@ -12,15 +12,10 @@ module reg_bank (
   input  logic        trigger_pulse,
   output logic        record_enable,
   output logic        trigger_enable,
-  output logic        rate_enable,
   output logic [6:0]  window,
-  output logic [12:0] thr_init,
-  output logic [12:0] thr_min,
-  output logic [12:0] thr_max,
-  output logic [7:0]  thr_step,
-  output logic [15:0] rate_interval,
-  output logic [7:0]  rate_low,
-  output logic [7:0]  rate_high
+  output logic        cfg_load,
+  output logic [2:0]  cfg_index,
+  output logic [15:0] cfg_value
 );
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -36,6 +31,15 @@ module reg_bank (
   localparam logic [7:0] ADDR_TRIGGER_COUNT = 8'h11;
   localparam logic [7:0] ADDR_BUILD = 8'h12;
 
+  localparam logic [2:0] INDEX_RATE_ENABLE = 3'd0;
+  localparam logic [2:0] INDEX_THR_INIT = 3'd1;
+  localparam logic [2:0] INDEX_THR_MIN = 3'd2;
+  localparam logic [2:0] INDEX_THR_MAX = 3'd3;
+  localparam logic [2:0] INDEX_THR_STEP = 3'd4;
+  localparam logic [2:0] INDEX_RATE_INTERVAL = 3'd5;
+  localparam logic [2:0] INDEX_RATE_LOW = 3'd6;
+  localparam logic [2:0] INDEX_RATE_HIGH = 3'd7;
+
   typedef enum logic {
     IDLE        = 1'b0,
     ACKNOWLEDGE = 1'b1
@@ -46,6 +50,17 @@ module reg_bank (
   logic        access;
   logic [15:0] read_data;
   logic [15:0] trigger_count;
+  logic        rate_enable;
+  logic [12:0] thr_init;
+  logic [12:0] thr_min;
+  logic [12:0] thr_max;
+  logic [7:0]  thr_step;
+  logic [15:0] rate_interval;
+  logic [7:0]  rate_low;
+  logic [7:0]  rate_high;
+  logic        stripe_write;
+  logic [2:0]  stripe_index;
+  logic [15:0] stripe_value;
 
   // REQUEST SYNCHRONIZER
   // The port request is used only after two flops, as in "Padrões de projeto
@@ -138,6 +153,67 @@ module reg_bank (
         default: begin
         end
       endcase
+    end
+  end
+
+  // PARTITION WRITE
+  always_comb begin
+    stripe_write = access && port_write;
+    stripe_index = INDEX_RATE_ENABLE;
+    stripe_value = '0;
+    case (port_addr)
+      ADDR_CTRL: begin
+        stripe_index = INDEX_RATE_ENABLE;
+        stripe_value = {15'd0, port_wdata[2]};
+      end
+      ADDR_THR_INIT: begin
+        stripe_index = INDEX_THR_INIT;
+        stripe_value = {3'd0, port_wdata[12:0]};
+      end
+      ADDR_THR_MIN: begin
+        stripe_index = INDEX_THR_MIN;
+        stripe_value = {3'd0, port_wdata[12:0]};
+      end
+      ADDR_THR_MAX: begin
+        stripe_index = INDEX_THR_MAX;
+        stripe_value = {3'd0, port_wdata[12:0]};
+      end
+      ADDR_THR_STEP: begin
+        stripe_index = INDEX_THR_STEP;
+        stripe_value = {8'd0, port_wdata[7:0]};
+      end
+      ADDR_RATE_INTERVAL: begin
+        stripe_index = INDEX_RATE_INTERVAL;
+        stripe_value = port_wdata;
+      end
+      ADDR_RATE_LOW: begin
+        stripe_index = INDEX_RATE_LOW;
+        stripe_value = {8'd0, port_wdata[7:0]};
+      end
+      ADDR_RATE_HIGH: begin
+        stripe_index = INDEX_RATE_HIGH;
+        stripe_value = {8'd0, port_wdata[7:0]};
+      end
+      default: begin
+        stripe_write = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_load <= 1'b0;
+    end else begin
+      cfg_load <= stripe_write;
+    end
+  end
+
+  // Index and value carry no reset, because the partitions read them only
+  // with cfg_load.
+  always_ff @(posedge core_clk) begin
+    if (stripe_write) begin
+      cfg_index <= stripe_index;
+      cfg_value <= stripe_value;
     end
   end
 

@@ -43,15 +43,10 @@ module trig_top (
   logic [2:0]           status;
   logic                 record_enable;
   logic                 trigger_enable;
-  logic                 rate_enable;
   logic [6:0]           window;
-  logic [12:0]          thr_init;
-  logic [12:0]          thr_min;
-  logic [12:0]          thr_max;
-  logic [7:0]           thr_step;
-  logic [15:0]          rate_interval;
-  logic [7:0]           rate_low;
-  logic [7:0]           rate_high;
+  logic                 cfg_load;
+  logic [2:0]           cfg_index;
+  logic [15:0]          cfg_value;
   logic [2:0]           sample_slot;
   logic                 period_start;
   logic [2:0]           hit_slot;
@@ -144,15 +139,10 @@ module trig_top (
     .trigger_pulse  (trig_valid),
     .record_enable  (record_enable),
     .trigger_enable (trigger_enable),
-    .rate_enable    (rate_enable),
     .window         (window),
-    .thr_init       (thr_init),
-    .thr_min        (thr_min),
-    .thr_max        (thr_max),
-    .thr_step       (thr_step),
-    .rate_interval  (rate_interval),
-    .rate_low       (rate_low),
-    .rate_high      (rate_high)
+    .cfg_load       (cfg_load),
+    .cfg_index      (cfg_index),
+    .cfg_value      (cfg_value)
   );
 
   // TIMEBASE
@@ -174,83 +164,63 @@ module trig_top (
 
   // PIXEL STRIPES
   pixel_stripe u_stripe0 (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
-    .dig_sample        (dig_sample[80*0+79:80*0]),
-    .dig_valid         (dig_valid),
-    .dig_slot          (dig_slot),
-    .hit               (hit[0]),
-    .cfg_rate_enable   (rate_enable),
-    .cfg_rate_interval (rate_interval),
-    .cfg_rate_low      (rate_low),
-    .cfg_rate_high     (rate_high),
-    .cfg_thr_init      (thr_init),
-    .cfg_thr_min       (thr_min),
-    .cfg_thr_max       (thr_max),
-    .cfg_thr_step      (thr_step),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in[4*0+3:4*0]),
-    .scan_out          (scan_out[4*0+3:4*0])
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n),
+    .dig_sample (dig_sample[80*0+79:80*0]),
+    .dig_valid  (dig_valid),
+    .dig_slot   (dig_slot),
+    .hit        (hit[0]),
+    .cfg_load   (cfg_load),
+    .cfg_index  (cfg_index),
+    .cfg_value  (cfg_value),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[4*0+3:4*0]),
+    .scan_out   (scan_out[4*0+3:4*0])
   );
 
   pixel_stripe u_stripe1 (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
-    .dig_sample        (dig_sample[80*1+79:80*1]),
-    .dig_valid         (dig_valid),
-    .dig_slot          (dig_slot),
-    .hit               (hit[1]),
-    .cfg_rate_enable   (rate_enable),
-    .cfg_rate_interval (rate_interval),
-    .cfg_rate_low      (rate_low),
-    .cfg_rate_high     (rate_high),
-    .cfg_thr_init      (thr_init),
-    .cfg_thr_min       (thr_min),
-    .cfg_thr_max       (thr_max),
-    .cfg_thr_step      (thr_step),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in[4*1+3:4*1]),
-    .scan_out          (scan_out[4*1+3:4*1])
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n),
+    .dig_sample (dig_sample[80*1+79:80*1]),
+    .dig_valid  (dig_valid),
+    .dig_slot   (dig_slot),
+    .hit        (hit[1]),
+    .cfg_load   (cfg_load),
+    .cfg_index  (cfg_index),
+    .cfg_value  (cfg_value),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[4*1+3:4*1]),
+    .scan_out   (scan_out[4*1+3:4*1])
   );
 
   pixel_stripe u_stripe2 (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
-    .dig_sample        (dig_sample[80*2+79:80*2]),
-    .dig_valid         (dig_valid),
-    .dig_slot          (dig_slot),
-    .hit               (hit[2]),
-    .cfg_rate_enable   (rate_enable),
-    .cfg_rate_interval (rate_interval),
-    .cfg_rate_low      (rate_low),
-    .cfg_rate_high     (rate_high),
-    .cfg_thr_init      (thr_init),
-    .cfg_thr_min       (thr_min),
-    .cfg_thr_max       (thr_max),
-    .cfg_thr_step      (thr_step),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in[4*2+3:4*2]),
-    .scan_out          (scan_out[4*2+3:4*2])
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n),
+    .dig_sample (dig_sample[80*2+79:80*2]),
+    .dig_valid  (dig_valid),
+    .dig_slot   (dig_slot),
+    .hit        (hit[2]),
+    .cfg_load   (cfg_load),
+    .cfg_index  (cfg_index),
+    .cfg_value  (cfg_value),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[4*2+3:4*2]),
+    .scan_out   (scan_out[4*2+3:4*2])
   );
 
   pixel_stripe u_stripe3 (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
-    .dig_sample        (dig_sample[80*3+79:80*3]),
-    .dig_valid         (dig_valid),
-    .dig_slot          (dig_slot),
-    .hit               (hit[3]),
-    .cfg_rate_enable   (rate_enable),
-    .cfg_rate_interval (rate_interval),
-    .cfg_rate_low      (rate_low),
-    .cfg_rate_high     (rate_high),
-    .cfg_thr_init      (thr_init),
-    .cfg_thr_min       (thr_min),
-    .cfg_thr_max       (thr_max),
-    .cfg_thr_step      (thr_step),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in[4*3+3:4*3]),
-    .scan_out          (scan_out[4*3+3:4*3])
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n),
+    .dig_sample (dig_sample[80*3+79:80*3]),
+    .dig_valid  (dig_valid),
+    .dig_slot   (dig_slot),
+    .hit        (hit[3]),
+    .cfg_load   (cfg_load),
+    .cfg_index  (cfg_index),
+    .cfg_value  (cfg_value),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[4*3+3:4*3]),
+    .scan_out   (scan_out[4*3+3:4*3])
   );
 
   // RING BUFFERS AND OCCUPANCY MAP
