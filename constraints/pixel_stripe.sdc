@@ -33,7 +33,7 @@ stripe_port_delay input dig {dig_sample[*]}
 stripe_port_delay input slot {dig_valid dig_slot[*]}
 
 # Configuration and reset
-stripe_port_delay input cfg {cfg_rate_enable cfg_rate_interval[*] cfg_rate_low[*] cfg_rate_high[*] cfg_thr_init[*] cfg_thr_min[*] cfg_thr_max[*] cfg_thr_step[*]}
+stripe_port_delay input cfg {cfg_load cfg_index[*] cfg_value[*]}
 stripe_port_delay input reset {core_rst_n}
 
 # Hit bits

@@ -12,7 +12,8 @@
 #           the south centre, up to 3.1 mm through the north band, 3.4 more;
 #           both are registered at the partition's pins
 # cfg       register at the top's centre 0.6, up to 2.5 mm 3.0, fan-out to four
-#           partitions 0.6, and margin; the partition registers its cfg pins
+#           partitions 0.6, and margin; the index decode and load mux inside
+#           the partition take about 2 ns of the rest
 # reset     synchronizer at the north centre 0.6, up to 2.5 mm 3.0, tree over
 #           the partitions and the top 1.4; the partition's own reset tree
 #           reaches a few hundred registers

@@ -39,7 +39,9 @@ foreach sram [row_macros sram] {
 # pair channel, beside the pins, so that the half-cycle read is a short wire
 # and dout1 drives one flop input. The read port's address and select
 # registers join them, since some of those pins lie on the SRAM's south edge
-# and are reached along the strip under it. Nothing else may be placed there.
+# and are reached along the strip under it, and so does the pair's read-data
+# mux, which halves the nets that leave the channel. Nothing else may be
+# placed there.
 set srams [row_macros sram]
 foreach {west east} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] [lindex $srams 3]] {
   set pair [expr {[stripe_index $west] / 2}]
@@ -75,9 +77,16 @@ foreach {west east} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] 
       }
     }
   }
-  if {$count != 64 || $drivers == 0} {
-    utl::error FLW 9111 "Pair $pair: $count loads on the SRAMs' dout1 pins and $drivers read-port drivers, where 64 capture registers and their address registers were expected."
+  set muxes 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_pair$pair/*" [$inst getName]]} {
+      $group addInst $inst
+      incr muxes
+    }
   }
-  puts [format "Fence capture%d: %d capture and %d read-port registers in %.2f %.2f %.2f %.2f" $pair $count $drivers \
+  if {$count != 64 || $drivers == 0 || $muxes == 0} {
+    utl::error FLW 9111 "Pair $pair: $count loads on the SRAMs' dout1 pins, $drivers read-port drivers and $muxes cells of u_pair$pair, where 64 capture registers, their address registers and the mux were expected."
+  }
+  puts [format "Fence capture%d: %d capture and %d read-port registers, %d mux cells in %.2f %.2f %.2f %.2f" $pair $count $drivers $muxes \
     [microns $x1] [microns [$core yMin]] [microns $x2] [microns $y2]]
 }
