@@ -9,7 +9,7 @@
 #           along it to the pin 3.2; the partition's input register sits at
 #           its pins and needs under 1 ns of the rest
 # slot      dig_valid and dig_slot feed all four partitions from one pin set at
-#           the south centre, up to 3.1 mm through the north band, 3.4 more;
+#           the south centre, up to 2.3 mm along the south strip, 3.4 more;
 #           both are registered at the partition's pins
 # cfg       register at the top's centre 0.6, up to 2.5 mm 3.0, fan-out to four
 #           partitions 0.6, and margin; the index decode and load mux inside

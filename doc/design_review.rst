@@ -6,7 +6,11 @@ and worked concrete cases through it. A second reading of the plan and the
 requirements added cases R2-1 to R2-5. The floorplan change that followed the
 first top placement (a taller die with a north band, fenced matchers and
 registered configuration pins) was reviewed the same way, in cases R3-1 to
-R3-8. Case R3-9 came from a run of the changed floorplan. Each row gives the
+R3-8. Case R3-9 came from a run of the changed floorplan. The closure
+revision (band sized from cut counts, reshaped partition with hit pins on its
+centre-side edge, per-stripe winner, read pairs and the addressed
+configuration write) was read by one reviewer who had only the requirements
+and the plan, in cases R4-1 to R4-11. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it.
 Bench runs are named as in ``designs/trig_top.json``.
@@ -225,3 +229,91 @@ Bench runs are named as in ``designs/trig_top.json``.
        review.
      - global route overflow of the top, sign-off setup on the SRAM read
        paths
+   * - R4-1
+     - The band's usable tracks were counted without the power grid. Where a
+       met4 strap joins the met1 rails, its via stack blocks the met3 tracks
+       next to each rail, so a cut across a strap has about 1.57 usable
+       tracks per micron, 144 in 92 um, against about 153 nets at the mouth.
+     - high
+     - Judged on the placed top by global routing with the real grid before
+       any change to the band. The alternative fix is a taller band (about
+       112 um, 4.40 mm2).
+     - global-route congestion over the inner partitions, run r11
+   * - R4-2
+     - The outer partition's 64 hits climb a 30 um channel, which holds about
+       48 to 59 usable tracks if it carries rows, cells and straps.
+     - high
+     - The channels between the partitions carry no rows and no cells (the
+       keep-outs already cut them), so met2 and met4 give about 78 usable
+       tracks there.
+     - floorplan check (no row or cell in a channel), global-route overflow
+   * - R4-3
+     - The partitions have clearance to the top's rails only at their south
+       edge. The band's rails and the strip's rows also end at their north
+       and east edges.
+     - medium
+     - Rows already stop a 2.5 um halo short of every partition's west, east
+       and north edges, and only the south strip runs under them, so only
+       the south edge needed the lift.
+     - KLayout DRC and LVS of the routed top
+   * - R4-4
+     - A lift of 0.48 um is not a multiple of the met3 pitch, so every hit pin
+       on the partition's east edge stands 0.20 um off the top's met3 tracks.
+     - medium
+     - The lift is one met3 pitch (0.68 um), which keeps 0.44 um to the
+       strip's rail and the pins on the top's tracks. The partitions' x
+       origins are on the 0.92 um grid already.
+     - detailed-route violations at the partition pins
+   * - R4-5
+     - The budget of ``dig_valid`` and ``dig_slot`` ran them through the
+       north band, but their partition pins are on the south edge, and the
+       ``dig_sample`` runs along the two-row south strip would overflow it if
+       the pins were not under their partition pins.
+     - medium
+     - Every ``dig_sample`` pin is placed under its partition pin by query,
+       and the budget now routes ``dig_valid`` and ``dig_slot`` along the
+       south strip (up to 2.3 mm).
+     - floorplan check, global-route overflow in the south strip, the port
+       budget check
+   * - R4-6
+     - The read pair's select could point at the wrong SRAM if it were taken
+       from the stage that issues reads.
+     - medium
+     - No fault: the select is the same registered source bit that chose
+       among the four capture registers before the change, at the stage
+       where the data are captured.
+     - bench runs ``readout`` and ``workload`` against the model
+   * - R4-7
+     - The pair channel's fence admitted only the capture registers, which
+       would push the read pair's mux onto longer routes.
+     - low
+     - The fence holds the capture registers, the read-port address
+       registers and the read pair's mux.
+     - floorplan log of each fence's members
+   * - R4-8
+     - The latency table still showed a register in the centre at edge 8.
+     - low
+     - The table now gives the stripe winner at edge 8 in the strip and the
+       comparison of four winners ahead of the output registers at edge 9.
+       The bench measures 10 cycles.
+     - bench figure ``trigger_latency_cycles``
+   * - R4-9
+     - The acknowledge bound of two ``port_clk`` edges (80 ns) is overstated.
+       One period (40 ns) can follow the bank's edge.
+     - low
+     - Corrected to 40 ns. The conclusion holds, since a copy is current one
+       core cycle after the bank.
+     - bench runs ``registers`` and ``rate``
+   * - R4-10
+     - The partition might have been sized without its scan flops, which
+       would put it near 55% after scan replacement.
+     - medium
+     - No fault: the outline script counts every flop as its scan twin
+       (260,419 um2 at depth 6). The plan now says so.
+     - utilization report on the floorplan with its scan flops
+   * - R4-11
+     - The IR-drop estimate used half a die of 2.56 mm and an assumed 30 mW.
+     - low
+     - Corrected to 2.33 mm. Sign-off's static analysis with the workload's
+       activity gives the figure.
+     - sign-off ``ir``

@@ -90,7 +90,7 @@ and the field's value at bit 0 of ``cfg_value``, and raises ``cfg_load`` for
 one cycle. The partition updates the indexed copy on ``cfg_load``, so the rate
 loop sees a change one cycle after the bank. The interface lets a register
 change reach the core at any edge within the transfer, and the acknowledge
-needs at least two ``port_clk`` edges (80 ns), so the copy is always current
+needs at least one ``port_clk`` period (40 ns) after the bank's edge, so the copy is always current
 before the host can see the acknowledge. The bank keeps its own registers for
 read-back.
 
@@ -161,8 +161,8 @@ They take 2.0 ns at the slow corner on the synthesized partition, which leaves
        it 3.2
    * - ``dig_valid``, ``dig_slot[2:0]``
      - 10.0 ns
-     - one pin set at the south centre feeds all four partitions, up to
-       3.1 mm through the north band, 4.7
+     - one pin set at the south centre feeds all four partitions' south
+       pins along the south strip, up to 2.3 mm, 4.7
    * - ``cfg_load``, ``cfg_index[2:0]``, ``cfg_value[15:0]``
      - 9.0 ns
      - register at the centre 0.6, up to 2.5 mm 3.0, fan-out to four
@@ -285,9 +285,10 @@ Edge 0 launches the sample at the digitizer, edge 1 captures it.
    * - 7
      - lowest position per stripe and class, in the strip
    * - 8
-     - lowest position across stripes and class priority, in the centre
+     - the stripe's lowest class and its position, in the strip
    * - 9
-     - ``trig_*`` output registers
+     - ``trig_*`` output registers, after the comparison of the four stripe
+       winners in the centre
 
 A pixel in rows 0 to 7 completes its column one slot later, so the worst case
 is 10 cycles from the sample at the pins to ``trig_valid`` at the pins, against
@@ -403,7 +404,9 @@ about 16 scan nets and a few clock, reset and enable nets, about 150 in all.
 At 1.9 tracks per micron that needs 79 um, and the band over the partitions
 is made 92 um (a whole number of rows), with room for its own buffers.
 
-The outline script then computes the die from the row: 5 x height = the
+The partition's area counts every flop as the scan flop that replaces it
+after synthesis (6,473 flops, 260,419 um2 of cells at depth 6). The outline
+script then computes the die from the row: 5 x height = the
 four partition widths + 2,020 um of SRAMs, halos, channels, gaps, pairs and
 centre, with partition height = die height - band - south strip, and the
 partition at 48% of its area. With the depth-6 partition this gives a die
@@ -432,8 +435,10 @@ Clock, power and scan
 * The long edges face the neighbouring blocks, so the chip's grid meets the
   block's met5 straps at the west and east edges. The IR-drop run feeds each
   strap at both ends. A 1.6 um strap (0.0285 ohm a square) over half the die
-  (2.56 mm) has about 46 ohm, and at an assumed 30 mW for the block (about
-  0.5 mA a strap) the drop at mid-die stays near 12 mV (0.7%).
+  (2.33 mm) has about 41 ohm. With its load spread evenly and fed at both
+  ends, a strap drops a quarter of that times its current at mid-die, about
+  5 mV at 30 mW for the block. Sign-off's static analysis, with the sustained
+  workload's activity, gives the figure that counts.
 * Each partition has four core-domain chains, brought to ``scan_in[15:0]`` and
   ``scan_out[15:0]`` (chain ``4*s + i`` is partition ``s``'s chain ``i``).
   The top has four core-domain chains (index 16 to 19) and one ``port_clk``

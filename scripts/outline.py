@@ -53,8 +53,9 @@ MARGIN_X = 6 * SITE_WIDTH
 MARGIN_Y = ROW_HEIGHT
 # Partitions stand this far above the south strip, so that the strip's upper
 # rail (0.48 um wide, centred on the row edge) keeps the met1 spacing to
-# their obstruction.
-PARTITION_LIFT = 0.48
+# their obstruction. One met3 pitch keeps the partition's east-edge pins on
+# the top's met3 tracks, since the strip's top (8.16 um) is on that grid.
+PARTITION_LIFT = 0.68
 HIT_PIN_CLEARANCE = 10.0   # lowest hit pin above the SRAMs' halo
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PARTITIONS = 4

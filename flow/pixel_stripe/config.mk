@@ -27,11 +27,6 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
-# TIMING REPAIR
-# Sign-off's extraction read the routed partition 0.42 ns slower than the
-# flow's estimate at global routing (-0.48 against -0.065 ns, run r07), so the
-# flow's setup repairs keep that much margin.
-export SETUP_SLACK_MARGIN = 0.4
 
 # SCAN
 export SCAN_CHAINS = core_clk {0 1 2 3}
