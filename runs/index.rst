@@ -109,5 +109,14 @@ an estimate.
      - 0
      - 282 (router)
      - 5114.28 x 1022.72 um, 16.1% of the free area
+   * - r11
+     - trig_top, narrowed buses, cuts outline
+     - 3_place, global route estimate
+     - +1.62
+     - 0
+     - +0.065
+     - 4
+     - not run
+     - 4665.32 x 932.96 um, 20.9% of the free area at the start
 
 Function runs are recorded in ``doc/verification.rst``.
