@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_stripe0",
-    "plusargs": ["+test=workload", "+test=classes", "+test=window", "+test=readout", "+test=registers", "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=invalid", "+test=rate", "+test=sweep"]
+    "plusargs": ["+test=workload", "+test=classes", "+test=window", "+test=readout", "+test=registers", "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=invalid", "+test=rate", "+test=sweep", "+test=rate_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "model/trig_model.sv",

@@ -40,7 +40,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=classes", "+test=window", "+test=readout", "+test=registers",
                  "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=invalid", "+test=rate",
-                 "+test=sweep"]
+                 "+test=sweep", "+test=rate_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "model/trig_model.sv",

@@ -190,7 +190,7 @@ module trig_tb;
   int         injected [256][BOXCAR_DEPTH];
   int         injected_sum [256];
   int         injected_next [256];
-  bit         target_on = 1'b0;          // drive each pixel's boxcar sum to target_sum
+  bit         target_on = 1'b0;          // drive each pixel's boxcar sum to target_sum, or amplitude when planned
   int         target_sum [256];
   int         target_history [256][BOXCAR_DEPTH-1];
   int         target_next [256];
@@ -208,6 +208,10 @@ module trig_tb;
   int         frame_cycles = 0;
   int         core_resets = 0;
   int         port_resets = 0;
+  bit         capture_on = 1'b0;
+  string      capture_name = "";
+  int         capture_errors = 0;
+  bit [31:0]  captured [$];              // words transferred while capture_on
 
   // PIXELS
   function automatic int pixel(int col, int row);
@@ -276,7 +280,7 @@ module trig_tb;
         int older = 0;
         for (int k = 0; k < BOXCAR_DEPTH - 1; k++)
           older += target_history[p][k];
-        value = clamp_sample(target_sum[p] - older);
+        value = clamp_sample((wanted[p] ? amplitude : target_sum[p]) - older);
         target_history[p][target_next[p]] = value;
         target_next[p] = (target_next[p] + 1) % (BOXCAR_DEPTH - 1);
       end else if (valid && take) begin
@@ -362,12 +366,20 @@ module trig_tb;
         fail($sformatf("ro_data changed from %h to %h before transfer", last_ro_data, ro_data));
     end
     done_prior = model.readouts_done;
-    if (ro_valid === 1'b1 && ro_ready)
+    if (ro_valid === 1'b1 && ro_ready) begin
       readout_progress_edge = edge_count;
+      if (capture_on)
+        captured.push_back(ro_data);
+    end
     text = model.readout_word(edge_count, ro_valid === 1'b1, ro_data, ro_ready);
     if (text != "") begin
       readout_errors++;
-      fail(text);
+      // A captured readout reports only its first three mismatches, which
+      // leaves room under the error limit for its own probe check.
+      if (!capture_on)
+        fail(text);
+      else if (++capture_errors <= 3)
+        fail({capture_name, ": ", text});
     end
     if (model.readouts_done != done_prior) begin
       longint first = model.trigger_period - (model.words.size() - 2) / 16 + 1;
@@ -1738,6 +1750,221 @@ module trig_tb;
              positions, order.size());
   endtask
 
+  // RATE INTERVAL CASES
+  // The sparse pixels are the probes, in eight groups. Groups 1 to 6 get 0 to
+  // 5 planned hits in the interval, and group 7 hits in every visit, which
+  // saturates the hit counter at 255 in a long interval. Group 0 is held two
+  // below THR_INIT from eight periods before the interval's last, so its
+  // first hit marks the period of the step. The other groups ramp up by one
+  // a period after it, so the period of their first hit gives their new
+  // threshold. No class matches among sparse pixels, so the planned track is
+  // the only trigger and its readout holds the step.
+  int probe_group [256];
+  int probe_hits [8] = '{0, 0, 1, 2, 3, 4, 5, 255};
+
+  function automatic void probe_groups();
+    int count = 0;
+    for (int row = 0; row < camera; row++)
+      for (int col = 0; col < camera; col++) begin
+        probe_group[pixel(col, row)] = -1;
+        if (planner.sparse(col, row)) begin
+          probe_group[pixel(col, row)] = (count + row / 2) % 8;
+          count++;
+        end
+      end
+  endfunction
+
+  // Sum of pixel p in the period that lies from_last periods after the
+  // interval's last one.
+  function automatic int probe_target(int p, int init, longint from_last);
+    int group = probe_group[p];
+    if (group < 0)
+      return -100;
+    if (group == 0)
+      return (from_last >= -8) ? init - 2 : init - 60;
+    if (from_last > 0)
+      return init - 12 + int'(from_last);
+    return (group == 7) ? init + 30 : init - 60;
+  endfunction
+
+  function automatic void probe_targets(int init, longint from_last);
+    foreach (target_sum[p])
+      target_sum[p] = probe_target(p, init, from_last);
+  endfunction
+
+  function automatic int stepped_threshold(bit [15:0] setting [9], int hits);
+    int threshold = int'(setting[REG_THR_INIT]);
+    if (hits > int'(setting[REG_RATE_HIGH])) begin
+      threshold += int'(setting[REG_THR_STEP]);
+      if (threshold > int'(setting[REG_THR_MAX]))
+        threshold = int'(setting[REG_THR_MAX]);
+      if (threshold > 8191)
+        threshold = 8191;
+    end else if (hits < int'(setting[REG_RATE_LOW])) begin
+      threshold -= int'(setting[REG_THR_STEP]);
+      if (threshold < int'(setting[REG_THR_MIN]))
+        threshold = int'(setting[REG_THR_MIN]);
+      if (threshold < 0)
+        threshold = 0;
+    end
+    return threshold;
+  endfunction
+
+  task automatic wait_period_start(longint period);
+    while (edge_count + 1 < 8 * period)
+      @(posedge core_clk);
+  endtask
+
+  // Checks the probes in the captured readout against the thresholds that
+  // setting gives, apart from the model.
+  function automatic void check_probes(bit [15:0] setting [9], longint last, longint trigger, string what);
+    int init = int'(setting[REG_THR_INIT]);
+    int count = (captured.size() - 2) / 16;
+    int threshold [8];
+    int wrong = 0;
+    foreach (threshold[g])
+      threshold[g] = stepped_threshold(setting, probe_hits[g]);
+    if (captured.size() != 2 + 16 * (window_of(setting[REG_WINDOW]) + 1) || captured[0][23:16] != 8'(count)) begin
+      fail($sformatf("%s: readout of %0d words holding %0d periods, expected the %0d periods of WINDOW %0d", what,
+                     captured.size(), captured[0][23:16], window_of(setting[REG_WINDOW]) + 1,
+                     setting[REG_WINDOW]));
+      return;
+    end
+    for (int i = 0; i < 16 * count; i++) begin
+      int        col = 4 * (i / (4 * count)) + i % 4;
+      longint    from_last = trigger - count + 1 + (i % (4 * count)) / 4 - last;
+      bit [15:0] mask = captured[2 + i][15:0];
+      for (int row = 0; row < camera; row++) begin
+        int p = pixel(col, row);
+        int group = probe_group[p];
+        int limit;
+        bit want;
+        if (group < 0)
+          continue;
+        limit = (from_last > 0) ? threshold[group] : init;
+        want = probe_target(p, init, from_last) > limit;
+        if (mask[row] != want) begin
+          wrong++;
+          if (wrong <= 3)
+            fail({$sformatf("%s: pixel (%0d,%0d) of probe group %0d shows hit %b in period %0d from the ", what,
+                            col, row, group, mask[row], from_last),
+                  $sformatf("interval's last, expected %b for sum %0d and threshold %0d", want,
+                            probe_target(p, init, from_last), limit)});
+        end
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("%s: %0d probe hits in all differ from the rate loop at these registers", what, wrong));
+  endfunction
+
+  // One rate interval with the loop already on, ended by a track whose
+  // readout reaches eight periods back before the interval's last period.
+  task automatic interval_case(bit [15:0] setting [9], int track_col, int track_row, string what);
+    int     init = int'(setting[REG_THR_INIT]);
+    int     window = window_of(setting[REG_WINDOW]);
+    int     fired_before = model.fired.size();
+    int     done_before = model.readouts_done;
+    longint first = next_period();
+    longint last;
+    longint trigger;
+    wait_period_start(first);
+    last = first + int'(setting[REG_RATE_INTERVAL]) - 1 - int'(model.rate_count);
+    trigger = last - 8 + window;
+    if (!model.regs[REG_CTRL][2] || model.state != RECORDING || last - 8 <= first + 6) begin
+      fail($sformatf("bench: %s starts with the loop off, outside a recording or too late (count %0d)", what,
+                     model.rate_count));
+      return;
+    end
+
+    // planned hits early in the interval, the track after its end
+    // A probe's hits go in consecutive periods. A sum that steps up and back
+    // every few visits builds up in the samples until they clip.
+    foreach (probe_group[p])
+      if (probe_group[p] >= 1 && probe_group[p] <= 6)
+        for (int k = 0; k < probe_hits[probe_group[p]]; k++)
+          plan_hit(p % 16, p / 16, first + 2 + k);
+    plan_track(0, track_col, track_row, trigger);
+
+    /*verilator unroll_disable*/
+    for (longint q = last - 8; q <= trigger; q++) begin
+      wait_period_start(q);
+      probe_targets(init, q - last);
+    end
+    if (model.fired.size() != fired_before)
+      fail($sformatf("bench: %s triggered before its track", what));
+    wait_trigger(fired_before, 8 * 3);
+    expect_fired(fired_before, 0, pixel(track_col, track_row), what);
+    captured.delete();
+    capture_name = what;
+    capture_errors = 0;
+    capture_on = 1'b1;
+    wait_readout(done_before);
+    capture_on = 1'b0;
+    if (capture_errors > 3)
+      fail($sformatf("%s: %0d readout words in all differ from the model", what, capture_errors));
+    check_probes(setting, last, trigger, what);
+  endtask
+
+  // Core reset with the probes at their starting sums. After it only
+  // RATE_INTERVAL, for a short interval, and CTRL are written.
+  task automatic reset_and_restart(int interval, int gap);
+    clear_plans();
+    probe_targets(int'(reset_value(REG_THR_INIT)), -1000);
+    core_reset_pulse(6);
+    repeat (8 * gap) @(posedge core_clk);
+    if (interval != int'(reset_value(REG_RATE_INTERVAL)))
+      quiet_write(REG_RATE_INTERVAL, 16'(interval));
+    quiet_write(REG_CTRL, 16'h0007);
+  endtask
+
+  // TEST: RATE LOOP ACROSS A CORE RESET
+  // Before each core reset registers are written away from their reset
+  // values. After it only CTRL is written, and RATE_INTERVAL in the short
+  // rounds, so the loop must run at the reset values. The first interval has
+  // bit 10 set and the second is the reset value of 1024. Each short round
+  // ends its writes with a different register before the reset.
+  task automatic test_rate_reset();
+    string     names [9] = '{"CTRL", "WINDOW", "THR_INIT", "THR_MIN", "THR_MAX", "THR_STEP", "RATE_INTERVAL",
+                             "RATE_LOW", "RATE_HIGH"};
+    bit [7:0]  last_writes [7] = '{REG_CTRL, REG_THR_INIT, REG_THR_MIN, REG_THR_MAX, REG_THR_STEP, REG_RATE_LOW,
+                                   REG_RATE_HIGH};
+    bit [15:0] written [9] = '{16'h0007, 16'd24, 16'd230, 16'd198, 16'd202, 16'd9, 16'd1027, 16'd2, 16'd3};
+    bit [15:0] setting [9];
+    probe_groups();
+    power_up();
+    ready_percent = 100;
+    amplitude = 400;
+    target_on = 1'b1;
+    probe_targets(int'(written[REG_THR_INIT]), -1000);
+
+    // every register written, RATE_INTERVAL last and with the loop on
+    /*verilator unroll_disable*/
+    for (int a = REG_THR_MIN; a <= REG_RATE_HIGH; a++)
+      if (a != REG_RATE_INTERVAL)
+        quiet_write(8'(a), written[a]);
+    configure(written[REG_CTRL], int'(written[REG_WINDOW]), int'(written[REG_THR_INIT]));
+    quiet_write(REG_RATE_INTERVAL, written[REG_RATE_INTERVAL]);
+    interval_case(written, 2, 9, "interval of 1027 before the core reset");
+
+    // one interval of 1024 at the reset values
+    foreach (setting[i])
+      setting[i] = reset_value(i);
+    setting[REG_CTRL] = 16'h0007;
+    reset_and_restart(1024, 20);
+    interval_case(setting, 7, 3, "interval of 1024 after the core reset");
+
+    // short rounds
+    setting[REG_RATE_INTERVAL] = 16'd24;
+    /*verilator unroll_disable*/
+    foreach (last_writes[i]) begin
+      quiet_write(last_writes[i], written[last_writes[i]]);
+      reset_and_restart(24, 12);
+      interval_case(setting, 1 + i, 2 * i + 1, $sformatf("interval of 24 after %s and a core reset",
+                                                         names[last_writes[i]]));
+    end
+    read_all();
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_ns;
@@ -1763,6 +1990,7 @@ module trig_tb;
       "invalid":      test_invalid();
       "rate":         test_rate();
       "sweep":        test_sweep();
+      "rate_reset":   test_rate_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
