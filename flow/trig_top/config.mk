@@ -59,6 +59,12 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
+# At a ratio margin of 30 the repair after global routing found 543 pins
+# near the limit, inserted 2,594 diodes in two rounds in the strip, and the
+# rerouted strip overflowed (GRT-0232, trial of run r12). The top keeps a
+# margin of 10, and the flow's repair after detailed routing takes the rest.
+export ANTENNA_RATIO_MARGIN = 10
+
 
 # SCAN
 # Chains 0 to 15 are inside the partitions.
