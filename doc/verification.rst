@@ -49,6 +49,12 @@ command builds the bench with Verilator and runs them all.
      - every pixel's threshold stepping to its own target, timestamps past
        4096, two or three tracks of one class in one map state across every
        stripe pair, and single triggers at 558 of the 1,344 positions
+   * - ``test=rate_reset``
+     - every rate-loop register written away from its reset value, an
+       interval of 1027 periods, then core resets after which only ``CTRL``
+       (and in the short rounds ``RATE_INTERVAL``) is written: thresholds
+       decoded from the readout must follow the reset values, including an
+       interval of 1024 periods
 
 The workload run prints ``FIGURE frame_cycles 8`` and
 ``FIGURE trigger_latency_cycles 10`` (limits 8 and 11), measured at the pins.
@@ -62,7 +68,9 @@ the RTL and expects that run to fail.
 Results
 -------
 
-Results on the frozen RTL (run r09) at depth 6:
+Results on the RTL after the closure changes of run r11 (per-stripe winner,
+read pairs, addressed configuration) and the ``rate_reset`` run, at depth 6.
+Rows that name run r09 or earlier were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -74,18 +82,19 @@ Results on the frozen RTL (run r09) at depth 6:
    * - bench, runs repeated with seeds 1 to 7
      - pass
    * - mutants, ``trig_top``
-     - first draw 25 of 30 (bar 26); after the sweep run, 30 of 30 and 19 of
-       20 in control logic. The survivor is bit 14 of the rate interval
-       count, which needs 131,000 cycles.
+     - 30 of 30, and 19 of 20 in control logic. The survivor is bit 14 of the
+       rate interval count, which needs an interval of over 16,384 periods.
    * - mutants, ``pixel_stripe`` (all runs, tested in place as
        ``dut.u_stripe0`` to ``u_stripe3``)
-     - both draws pass. Survivors: a hit row and ``visit_valid`` that lose
-       their reset, and a hit-row clock gate enable stuck at 1, none of which
-       changes an output in any run.
+     - 29 of 30, and 18 of 20 in control logic. Survivors: a hit row and
+       ``visit_valid`` that lose their reset, and a hit-row clock gate enable
+       stuck at 1, none of which changes an output in any run. Before the
+       ``rate_reset`` run, three mutants that apply the last configuration
+       write again after a core reset survived as well.
    * - coverage, ``trig_top``, all runs together
-     - lines 99.5% (432 of 434), branches 98.6% (204 of 207). Not reached: the
-       port sequencer's fall-back from an unused state code, the reset
-       synchronizer's scan bypass, and the hit counter saturating at 255.
+     - lines 99.6% (496 of 498), branches 99.1% (230 of 232). Not reached:
+       the port sequencer's fall-back from an unused state code and the reset
+       synchronizer's scan bypass.
    * - four-state run
      - pass, 24 triggers and 506 readout words; its self-test fails as
        intended
