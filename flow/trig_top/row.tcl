@@ -135,14 +135,19 @@ proc place_sram {inst write_side x y} {
 
   # Lift the SRAM so that its side pins, which lie on a 0.68 um grid, sit on
   # met3 tracks, and then a track at a time until its lowest ring segment
-  # stands clear of the south strip's met5 pair (see pdn.tcl).
+  # stands clear of the south strip's met5 pair (see pdn.tcl) and its top
+  # edge lies 0.8 to 1.5 um above a global-routing cell edge (6.9 um). With
+  # the top edge 5.3 um into a cell, the cell's vertical capacity over the
+  # SRAM's pins was 0 or 1, and rerouting after the antenna repair failed
+  # there (GRT-0232, rehearsal of run r12).
   set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer met3]]
   set pin_y [expr {round([lindex [pin_centre $inst {din0\[0\]}] 1])}]
   set lowest [expr {[dbu [south_pair_top]] + [dbu $::env(SRAM_STRAP_CLEARANCE)]}]
   foreach track [$tracks getGridY] {
     if {$track < $pin_y} continue
     place_at $inst $best $x [expr {$y + [microns [expr {$track - $pin_y}]]}]
-    if {[lindex [ring_segments $inst] 0 0] >= $lowest} { return }
+    set top_offset [expr {fmod([microns [[$inst getBBox] yMax]], 6.9)}]
+    if {[lindex [ring_segments $inst] 0 0] >= $lowest && $top_offset >= 0.8 && $top_offset < 1.5} { return }
   }
 }
 
