@@ -13,6 +13,9 @@ foreach inst [$block getInsts] {
 if {2 * $placed < $cells} {
   global_placement -skip_io -density [place_density_with_lb_addon]
 }
+if {[info exists ::env(SCAN_PLACE_TCL)]} {
+  source $::env(SCAN_PLACE_TCL)
+}
 
 # SCAN FLOPS BY CLOCK PORT
 # SCAN_CHAINS pairs each clock port with the indices of its chains, for

@@ -70,3 +70,4 @@ export ANTENNA_RATIO_MARGIN = 10
 # Chains 0 to 15 are inside the partitions.
 export SCAN_CHAINS = core_clk {16 17 18 19} port_clk {20}
 export SCAN_NOT_LAST = *first_stage*
+export SCAN_PLACE_TCL = $(TOP_DIR)/scan_place.tcl
