@@ -118,5 +118,14 @@ an estimate.
      - 4
      - not run
      - 4665.32 x 932.96 um, 20.9% of the free area at the start
+   * - r12
+     - pixel_stripe, reshaped, addressed configuration
+     - 6_final, full sign-off
+     - -0.334
+     - -13.49
+     - +0.107
+     - 0
+     - 0
+     - 656.88 x 831.64 um, 69%
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -1,18 +1,18 @@
 name,figure,value
 pixel_stripe,bench_frame_cycles,8
 pixel_stripe,bench_trigger_latency_cycles,10
-pixel_stripe,cell_area_um2,356924
-pixel_stripe,core_area_um2,527381
-pixel_stripe,die_area_um2,543446
+pixel_stripe,cell_area_um2,358008
+pixel_stripe,core_area_um2,528762
+pixel_stripe,die_area_um2,546288
 pixel_stripe,excepted_endpoints,0
 pixel_stripe,exceptions,2
-pixel_stripe,hold_slack_ns,0.133784
+pixel_stripe,hold_slack_ns,0.106665
 pixel_stripe,period_ns,13.333
-pixel_stripe,power_mw,20.5209
-pixel_stripe,setup_slack_ns,-1.04948
-pixel_stripe,synth_cells,17333
-pixel_stripe,timed_endpoints,27088
-pixel_stripe,wire_length_um,1.31715e+06
+pixel_stripe,power_mw,20.1385
+pixel_stripe,setup_slack_ns,-0.333909
+pixel_stripe,synth_cells,17430
+pixel_stripe,timed_endpoints,27246
+pixel_stripe,wire_length_um,1.31421e+06
 trig_top,bench_frame_cycles,8
 trig_top,bench_trigger_latency_cycles,10
 trig_top,cell_area_um2,300994
