@@ -6,8 +6,8 @@
 # SRAM's south edge and are reached along the strip under it, and the pair's
 # read-data mux stands in the channel's middle. Every other cell that global
 # placement left in a channel is lifted to the channel's top, where
-# legalization puts it in the strip. A fence did this job in global placement
-# until a region this narrow made the placer diverge (GPL-0307).
+# legalization puts it in the strip. Global placement is kept out of the
+# channels by the blockages of fences.tcl.
 source [file join [file dirname [info script]] row.tcl]
 
 proc pin_y {iterm} {
@@ -15,7 +15,19 @@ proc pin_y {iterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# With lift set, every other cell in a channel is moved to its top.
+# Hard blockages over the channels, from fences.tcl.
+proc channel_blockages {x1 y1 x2 y2} {
+  set found {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMin] != $x1 || [$box yMin] != $y1 || [$box xMax] != $x2 || [$box yMax] != $y2} continue
+    lappend found $blockage
+  }
+  return $found
+}
+
+# With lift set, the channels' blockages go and every other cell in a
+# channel is moved to its top.
 proc place_capture_channels {lift} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -72,6 +84,11 @@ proc place_capture_channels {lift} {
       utl::error FLW 9111 "Pair $pair: $captured loads on the SRAMs' dout1 pins, $drivers read-port drivers and $muxes cells of u_pair$pair, where 64 capture registers, their address registers and the mux were expected."
     }
 
+    if {$lift} {
+      foreach blockage [channel_blockages $x1 $y1 $x2 $y2] {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
     set lifted 0
     foreach inst [expr {$lift ? [$block getInsts] : {}}] {
       if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || $inst in $members} continue
