@@ -7,7 +7,8 @@
 # read-data mux stands in the channel's middle. Every other cell that global
 # placement left in a channel is lifted to the channel's top, where
 # legalization puts it in the strip. Global placement is kept out of the
-# channels by the blockages of fences.tcl.
+# channels by taking their rows out while it runs: a fence this narrow made
+# it diverge (GPL-0307), and so did hard blockages (GPL-0305).
 source [file join [file dirname [info script]] row.tcl]
 
 proc pin_y {iterm} {
@@ -15,20 +16,30 @@ proc pin_y {iterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Hard blockages over the channels, from fences.tcl.
-proc channel_blockages {x1 y1 x2 y2} {
-  set found {}
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] || [$box xMin] != $x1 || [$box yMin] != $y1 || [$box xMax] != $x2 || [$box yMax] != $y2} continue
-    lappend found $blockage
+# Rows of the pair channels, which pdn_post.tcl takes out once their rails
+# are drawn, so that global placement leaves the channels to these
+# registers. They are restored before legalization.
+proc restore_channel_rows {} {
+  set block [ord::get_db_block]
+  set saved [odb::dbStringProperty_find $block capture_rows]
+  if {$saved eq "NULL"} return
+  set rows [$saved getValue]
+  foreach row $rows {
+    lassign $row name site x y orient sites spacing
+    foreach lib [[ord::get_db] getLibs] {
+      set found [$lib findSite $site]
+      if {$found ne "NULL"} break
+    }
+    odb::dbRow_create $block $name $found $x $y $orient HORIZONTAL $sites $spacing
   }
-  return $found
+  odb::dbProperty_destroy $saved
+  puts "Restored [llength $rows] channel rows"
 }
 
-# With lift set, the channels' blockages go and every other cell in a
+# With lift set, the channels' rows come back and every other cell in a
 # channel is moved to its top.
 proc place_capture_channels {lift} {
+  if {$lift} { restore_channel_rows }
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set halo [dbu $::env(SRAM_HALO)]
@@ -84,11 +95,6 @@ proc place_capture_channels {lift} {
       utl::error FLW 9111 "Pair $pair: $captured loads on the SRAMs' dout1 pins, $drivers read-port drivers and $muxes cells of u_pair$pair, where 64 capture registers, their address registers and the mux were expected."
     }
 
-    if {$lift} {
-      foreach blockage [channel_blockages $x1 $y1 $x2 $y2] {
-        odb::dbBlockage_destroy $blockage
-      }
-    }
     set lifted 0
     foreach inst [expr {$lift ? [$block getInsts] : {}}] {
       if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || $inst in $members} continue

@@ -44,6 +44,7 @@ export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
 export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 

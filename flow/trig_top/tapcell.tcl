@@ -112,18 +112,3 @@ puts "Rows cut: $removed rows replaced by $created pieces"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 0 -halo_width_y 0
-
-# CAPTURE CHANNEL BLOCKAGES
-# The pair channels' rows are kept for the read-port and capture registers,
-# which detail_place_pre.tcl places beside their pins. Global placement left
-# free put 500 other cells there, whose nets then overflowed the channel's
-# top, and a fence this narrow made it diverge (GPL-0307). A hard blockage
-# keeps global placement out, and it is removed before legalization. It is
-# made after the taps, which the channels' rows need as well.
-foreach {west east} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] [lindex $srams 3]] {
-  set x1 [expr {[[$west getBBox] xMax] + $halo}]
-  set x2 [expr {[[$east getBBox] xMin] - $halo}]
-  set y2 [expr {[[$west getBBox] yMax] + $halo}]
-  odb::dbBlockage_create $block $x1 $core_bottom $x2 $y2
-  puts [format "Blockage over pair channel %.2f %.2f %.2f %.2f" [microns $x1] [microns $core_bottom] [microns $x2] [microns $y2]]
-}
