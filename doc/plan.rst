@@ -354,10 +354,17 @@ the full die height and the SRAMs do not.
 * The SRAMs stand as columns rotated by 90 degrees (416.54 um wide, 683.1 um
   tall). One long side carries port 0's inputs, the other ``dout1`` and
   ``clk1``. Each pair turns its read sides towards a shared 75 um channel,
-  whose rows hold only the 64 registers that capture the pair's ``dout1``,
-  fenced beside their pins. ``S0`` and ``S3`` face their write sides to a
-  30 um gap, ``S1`` and ``S2`` theirs to the centre. The gaps and the centre
-  carry wires only below the strip.
+  whose rows hold the 64 registers that capture the pair's ``dout1`` beside
+  their pins, the read port's address and select registers at the
+  channel's foot (some of those pins are on the SRAM's south edge) and the
+  pair's read-data mux. These are placed by query before legalization, and
+  global placement runs with the channel's rows taken out, so that no other
+  cell lands there. ``S0`` and ``S3`` face their write sides to a 30 um gap,
+  ``S1`` and ``S2`` theirs to the centre. The gaps and the centre carry
+  wires only below the strip.
+* Each SRAM is lifted from the south strip until its top edge lies 0.8 to
+  1.5 um above a global-routing cell edge (6.9 um), which leaves the cell at
+  its top edge enough vertical tracks for the nets to its upper pins.
 * The strip above the SRAMs holds each stripe's ``stripe_buffer`` in its
   lower half and its matcher, fenced, in its upper half, in camera-column
   order. The band over the partitions carries the outer partition's hits,
