@@ -53,11 +53,14 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 
 # ROUTING
-# The band and the strip are the only place for top nets. Met1 and met2 keep
-# the platform's 0.2: at 0.45 on met1 global routing after the tree
-# overflowed by 7,605, against 2,011 on the placement at 0.2 (run r06). Met3
-# and met4 keep nearly all their tracks for the long buses.
-export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
+# The band and the strip are the only place for top nets. Met1 keeps the
+# platform's 0.2: at 0.45 global routing after the tree overflowed by 7,605,
+# against 2,011 on the placement at 0.2 (run r06). The channels between the
+# partitions carry the outer partitions' 64 hits up 29.44 um with no cells,
+# and at 0.2 on met2 and 0.1 above, global routing ended with 280 overflows
+# there and at the gaps' feet (run r13), so met2 to met4 keep nearly all
+# their tracks.
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.05 met3 0.05 met4 0.05
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # At a ratio margin of 30 the repair after global routing found 543 pins
