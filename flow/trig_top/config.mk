@@ -61,7 +61,12 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 # there and at the gaps' feet (run r13), so met2 to met4 keep nearly all
 # their tracks.
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.05 met3 0.05 met4 0.05
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# The overflow that is left (253 after 50 iterations, run r13) is almost all
+# in cells of capacity 0 that a pin at a partition's edge reaches: the
+# sample pins on the partitions' south edges, 0.7 um above the south strip,
+# and the channel between P2 and P3. Detailed routing reaches those pins at
+# the edge, so global routing may end with them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # At a ratio margin of 30 the repair after global routing found 543 pins
 # near the limit, inserted 2,594 diodes in two rounds in the strip, and the

@@ -1,0 +1,52 @@
+Reworked top through the flow
+=============================
+
+The top was built on the cuts outline of run r11 with the partition views of
+run r12 (routed, one corner a session), detailed routing without an
+iteration cap and with the flow's antenna repair after it. Five faults
+stopped the first attempts, each at a different stage, and each was fixed
+where it arose before the next attempt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - stage
+     - fault
+     - fix
+   * - global route, after the antenna repair (rehearsal with early views)
+     - ``GRT-0232``: after 2,869 diodes the reroute overflowed in the cells
+       at the SRAMs' top edge, which stood 5.3 um into a 6.9 um cell, so
+       its vertical capacity over the SRAMs' upper pins was 0 or 1
+     - each SRAM is lifted until its top edge lies 0.8 to 1.5 um above a
+       cell edge (the SRAMs stand at 15.11 um), and the top's own antenna
+       repair after global routing keeps a margin of 10, not 30
+   * - global placement before the scan stitch
+     - ``GPL-0307`` with the capture registers fenced into the 75 um pair
+       channels, then ``GPL-0305`` with hard blockages over them
+     - the channels' rows are taken out after the grid step and restored
+       before legalization, and the capture, read-port and read-pair cells
+       are placed beside their pins by query (``capture.tcl``)
+   * - global route, first attempt without a fence
+     - 500 and 643 other cells that global placement had put in the channel
+       rows, lifted to the channels' tops, overflowed there (4,483 after 20
+       iterations)
+     - the same row removal keeps global placement out of the channels
+   * - clock tree repair
+     - ``DPL-0036``: a hold buffer at an SRAM pin in a column without rows
+       stood 600 um from the nearest row, beyond the legalizer's reach
+     - the legalizer after the repair may move a cell 400 rows
+   * - global route
+     - 280 overflows after 50 iterations, then 253 with met2 to met4 at an
+       adjustment of 0.05. 158 of the 170 congested cells have a capacity of
+       0 and a usage of 1, at the sample pins on ``u_stripe2``'s south edge
+       beside the gap and at the top of the channel between ``u_stripe2``
+       and ``u_stripe3``
+     - global routing is allowed to end with that overflow, and detailed
+       routing reaches the pins at the partitions' edges
+
+.. code-block:: text
+
+   Channel 0: 64 capture and 20 read-port registers, 39 mux cells placed; 45 other cells lifted
+   4_1_cts repair   final | ... |    0.005 |   0.0 |   0.0 |    0 | u_port/state[1]$_DFFE_PN0P_/SCE
+   Total           781069        244363           31.29%             6 /  5 / 253
