@@ -8,11 +8,11 @@ These notes are for the chip integration team. The block is ``trig_top``, a
 Outline and edges
 -----------------
 
-The outline is 5114.28 x 1022.72 um (5.231 mm2). Its height is set by a
-330 um routing band above the SRAMs, which all top nets need because the
-partitions and SRAMs block met1 to met4 (``scripts/outline.py``, runs r05
-and r06). Met5 carries the power straps across the whole width, and the
-chip's grid should meet them at the west and east edges.
+The outline is 4665.32 x 932.96 um (4.353 mm2). The row of partitions and
+SRAMs sets its width at 5:1, and a band of 92.48 um over the partitions
+carries the nets that cross the inner partitions (``scripts/outline.py``,
+attempt ``cuts``, run r11). Met5 carries the power straps across the whole
+width, and the chip's grid should meet them at the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +110,17 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
      - 0.0 / 6.0
      - 0.0 / 24.0
 
-The partition's sample pins are on its south edge, its hit pins on its north
-edge at the corner towards the centre, and clock, reset, configuration and
-scan pins on its north edge.
+The partition's sample pins are on its south edge, its hit pins on its east
+edge above the SRAMs' halo (694.92 um and up from its south edge), and
+clock, reset, configuration and scan pins on its north edge. ``u_stripe2``
+and ``u_stripe3`` are mirrored, so every hit edge faces the centre. The
+configuration pins are ``cfg_load``, ``cfg_index[2:0]`` and
+``cfg_value[15:0]``, an addressed write from the top's register bank.
 
 ``make check-budgets`` times every port of every instance in the top against
-this table. On the final top (run r10, placement parasitics) 13 of 948 ports
-miss at the slow corner and none at the fast corner:
+this table. It has not been run on the reworked top. On the final top of the
+band outline (run r10, placement parasitics, RTL before run r11) 13 of 948
+ports missed at the slow corner and none at the fast corner:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +183,8 @@ Views
 
 ``make handoff`` collects the GDS, LEF, Liberty (slow, fast, typical, each
 written in a session of its own), netlist, SPEF and SDC of each level into
-``build/handoff``. It was run on the layouts of runs r08 and r10, which are
+``build/handoff``. It has not been run on the reworked layouts of runs r12
+and r13. It was run on the layouts of runs r08 and r10, which are
 not signed off. The top's Liberty is written with the SDC's driving cell on
 its clock pins, so its arcs carry that cell's delay. Figures that rest on
 the SRAM's typical-only Liberty are estimates.

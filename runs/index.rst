@@ -127,5 +127,23 @@ an estimate.
      - 0
      - 0
      - 656.88 x 831.64 um, 69%
+   * - r13
+     - trig_top, cuts outline, r12 views
+     - 5_1_grt (not finished)
+     - +0.005 after the tree (flow)
+     - 0 after the tree (flow)
+     - met after the tree (flow)
+     - 253
+     - not run
+     - 4665.32 x 932.96 um, 21.0% of the free area at the start
+   * - r14
+     - trig_top of r10, shift constraints
+     - timing checks only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Function runs are recorded in ``doc/verification.rst``.

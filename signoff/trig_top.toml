@@ -73,17 +73,12 @@ to = ["u_port.cfg_rdata"]
 reason = "held by the core until the request falls; the port takes it on its synchronized acknowledge"
 
 # Resets assert asynchronously and are released by their own synchronizers.
+# The shift constraints hold both pins inactive, so shift has no reset crossing.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "port_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins into two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "port_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every asynchronous reset from the pins"
 
 # SCAN
 [[inserted]]

@@ -10,49 +10,59 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top (run r10): the partitions in grey, the
-rotated SRAMs in blue and the top's cells in colour by unit, all in the band
-above the row. It is made by `make trig_top-layout-image` (`flow/trig_top/image.py`)
-from the final layout and copied here.
+The picture shows the top as placed on the reworked outline (run r13): the
+partitions in grey, the rotated SRAMs in blue and the top's cells in colour
+by unit, in the band and the strip above the row and, for the read ports'
+registers, in the channels between the SRAM pairs. It is made by
+`make trig_top-image` (`flow/trig_top/image.py`) from the placed database and
+copied here.
 
-**The design is not signed off.** Both levels have been through routing, GDS
-and a full `signoff run`, and the RTL is frozen (run r09). The partition
-misses setup by 1.05 ns on one routed net. Three attempts at its timing
-(the plain flow, a repair on the routed database that crashed inside
-OpenROAD, and a 0.4 ns flow margin) missed, and the best figure was
--0.483 ns (run r07), limited by the flow's estimate being 0.42 ns more
-optimistic than sign-off's extraction and by no repair after routing. The
-top's detailed routing ends with violations in the columns beside the SRAMs. Every miss is listed
-with its figure and cause in `signoff/pending`. That list also notes that
-the locked cell counts (30,000 a partition, 32,000 for the top) are twice
-the requirements' estimates.
+**The design is not signed off.** At closure the buses that crossed the
+top's busiest cuts were narrowed in the RTL (each stripe's matches reduced
+to its own winner, the read data paired beside the SRAMs, the partition
+configuration sent as an addressed write; run r11), and the outline was
+sized from the nets across each cut: the die fell from 5.23 to 4.35 mm2 and
+the top's start density rose from 10.8% to 21.0%. The partition was built
+again on it and signed off at -0.334 ns setup (run r12), its best figure
+after three attempts, with 4 slew pins and a port skew miss open. The
+reworked top reached its clock tree with setup met; its global route ends
+with 253 overflows at the partitions' edge pins (run r13), and its detailed
+routing and sign-off were not finished in this work. Every miss is listed
+with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the sign-off runs recorded in `runs/` (r08 for the
-partition, r10 for the top) on the frozen RTL, and from the testbench.
+Figures come from the sign-off run of the partition (r12), the placement
+report and flow logs of the top (r11, r13) and the testbench, on the RTL of
+run r11. Figures of the top's routed layout are those of run r10, on the
+band outline and the RTL before r11, where no newer one exists.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -1.049 ns (72 endpoints, one routed net); top WNS -0.483 ns (3 SRAM read paths) | r08, r10 |
-| hold at ff, 0.05 ns | met | met at both levels, both modes (partition +0.134 ns) | r08, r10 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func ff clean; func ss setup -1.039 ns (inside the partitions), worst boundary path -0.427 ns (`dig_slot` to `u_stripe0`); shift fails at both corners on the reset pins | `make flat-timing` |
-| port clock, scan shift | 25 MHz, 20 MHz | met in both modes, but for the shift-mode reset checks (open) | r10 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top +0.005 ns after its clock tree (flow estimate) | r12, r13 |
+| hold at ff, 0.05 ns | met | partition +0.107 ns; top met after its clock tree (flow estimate) | r12, r13 |
+| flat timing, both levels with their SPEF | clean at ss and ff | not run on the reworked top (r10: func ss -1.039 ns, shift failed on the reset pins) | r10 |
+| port clock, scan shift | 25 MHz, 20 MHz | the shift constraints now hold both resets inactive; not yet signed off on the reworked top | r13 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
-| outline | 5:1 | 5114.28 x 1022.72 um (5.2305 mm2), frozen with the RTL | r09 |
-| partition utilization at start | 48% | 49.5% of the core (48.0% of the die) | `make utilization` |
-| top start density over its free area | 44% | 10.8%, the routing band sets the die (open) | `make utilization` |
-| channels between partitions | at most 30 um | 0 um, pairs abutted | floorplan check |
+| outline | 5:1 | 4665.32 x 932.96 um (4.353 mm2), goal 3.79 mm2 open | r11 |
+| partition utilization at start | 48% | 48.1% of the die | floorplan check, r13 |
+| top start density over its free area | 44% | 21.0% (open, the row sets the die) | floorplan check, r13 |
+| channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
-| global route | no overflow | 0 at both levels | r08, r10 |
-| detailed route, DRC | clean | partition 0 router violations and KLayout DRC clean; top 282 router violations (open) | r08, r10 |
-| antennas | clean | partition clean; top 199 nets (open) | r08, r10 |
-| partition port budgets, all four instances | one budget per port | 13 of 948 ports miss at ss (`dig_slot` of u_stripe0 by 0.42 ns, func scan ports of u_stripe0 and u_stripe1), none at ff | `make check-budgets` on the final top |
-| scan | full scan, chains in one domain | all 21 chains shift correctly on the final netlists of both levels | `make scan-shift` |
-| IR drop | 3% static, 1.5% a level | partition 0.011%; top passes with feeds at both ends of the met5 straps | r08, r10 |
-| partition cells | about 15,000 | 17,333 synthesized, 24,437 placed | r08 |
-| top cells | about 16,000 | 15,556 synthesized standard cells (15,564 with the eight blocks) | r10 |
+| global route | no overflow | partition 0; top 253 (open) | r12, r13 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top not routed on the reworked outline | r12 |
+| antennas | clean | partition clean | r12 |
+| partition port budgets, all four instances | one budget per port | not run on the reworked top | |
+| scan | full scan, chains in one domain | each pair channel's capture and read-port registers stitched as one segment of 82 flops; not yet shifted on the reworked netlists | r13 |
+| IR drop | 3% static, 1.5% a level | partition passes | r12 |
+| partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
+| top cells | about 16,000 | 15,094 synthesized standard cells | r11 |
+
+The planned partition size is taken as about 17,400 cells: the locked cell
+counts (30,000 a partition, 32,000 for the top) are a loose ceiling at twice
+the estimates, since synthesis settings alone move a count by about half,
+and the synthesized counts are judged against the estimates here.
 
 ## Use
 
