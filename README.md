@@ -86,6 +86,8 @@ Verilator, Icarus Verilog and KLayout, with sky130A under `$PDK_ROOT`.
 | `make signoff` | every level to GDS, the sign-off command at each and all the scripts above on the final layouts |
 | `make trig_top-finish`, `make pixel_stripe-views` | the top to GDS, and the partition to GDS with its views, one corner a session |
 | `make trig_top-sources`, `make trig_top-layout-image` | the IR-drop feed points and the layout picture, from the top's final layout |
+| `make trig_top-image`, `make trig_top-report` | the picture of the placed top, and its slack, nets across each cut by bus and global-route congestion |
+| `make pixel_stripe-layout-image` | a small copy of the flow's picture of the routed partition (ImageMagick) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
 
 `build/` is a link to a folder outside the checkout, made by hand; CI makes a
