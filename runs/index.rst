@@ -129,7 +129,7 @@ an estimate.
      - 656.88 x 831.64 um, 69%
    * - r13
      - trig_top, cuts outline, r12 views
-     - 5_1_grt (not finished)
+     - 5_1_grt, stopped (GRT-0232)
      - +0.005 after the tree (flow)
      - 0 after the tree (flow)
      - met after the tree (flow)

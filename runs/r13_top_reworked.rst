@@ -50,3 +50,45 @@ where it arose before the next attempt:
    Channel 0: 64 capture and 20 read-port registers, 39 mux cells placed; 45 other cells lifted
    4_1_cts repair   final | ... |    0.005 |   0.0 |   0.0 |    0 | u_port/state[1]$_DFFE_PN0P_/SCE
    Total           781069        244363           31.29%             6 /  5 / 253
+   [ERROR GRT-0232] Routing congestion too high.   (incremental route after repair_design, 27.6 min)
+
+Allowed to end with its overflow, global routing went on to the resizer's
+repair (46 cells resized, 54 buffers in 55 nets), and the incremental route
+after it stopped with ``GRT-0232`` after 27.6 minutes on eight threads. The
+run ends there: the reworked top has no routed layout in this work.
+
+The overflow that stops it is almost all in global-routing cells of capacity
+0 next to partition pins. The partitions stand at 8.84 um, so their south
+edge and its sample pins lie 1.94 um into the second row of 6.9 um cells,
+whose horizontal and vertical capacity the partition takes, and the channel
+between ``u_stripe2`` and ``u_stripe3`` starts 3.86 um into a cell where
+the channel between ``u_stripe0`` and ``u_stripe1``, which routes, starts
+4.44 um in. The next attempt aligns the partitions' south edge and the
+channels to the cell grid (a south strip of two full cells, or an own cell
+size), as the SRAMs' top edges are aligned, and is judged at global routing
+before detailed routing starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10 (band outline)
+     - r13 (cuts outline)
+   * - die
+     - 5114.28 x 1022.72 um
+     - 4665.32 x 932.96 um
+   * - setup after the clock tree (flow, ss)
+     - +0.03 ns
+     - +0.005 ns
+   * - clock tree delay buffers
+     - 0
+     - 0
+   * - global-route overflow
+     - 0
+     - 253, then ``GRT-0232`` after the repair
+   * - stage reached
+     - 6_final, full sign-off
+     - 5_1_grt
+
+Not run: detailed routing, the ECO stage, the top's sign-off and the
+project's scripts on the final layouts.
