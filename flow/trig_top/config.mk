@@ -66,7 +66,15 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.05 met3 0.05 met4 0.05
 # sample pins on the partitions' south edges, 0.7 um above the south strip,
 # and the channel between P2 and P3. Detailed routing reaches those pins at
 # the edge, so global routing may end with them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion \
+  -grid_origin {$(GRT_GRID_ORIGIN)}
+
+# The global-routing cells (6.9 um) start where the partitions' south edge
+# (8.84 um) lies, so that the sample pins on it face a cell of the strip and
+# not one that the partition takes most of (run r13 had most of its 253
+# overflows at those pins with the grid at the origin). The SRAMs' top
+# edges are aligned to the same grid (row.tcl).
+export GRT_GRID_ORIGIN = 0 1940
 
 # At a ratio margin of 30 the repair after global routing found 543 pins
 # near the limit, inserted 2,594 diodes in two rounds in the strip, and the

@@ -136,7 +136,8 @@ proc place_sram {inst write_side x y} {
   # Lift the SRAM so that its side pins, which lie on a 0.68 um grid, sit on
   # met3 tracks, and then a track at a time until its lowest ring segment
   # stands clear of the south strip's met5 pair (see pdn.tcl) and its top
-  # edge lies 0.8 to 1.5 um above a global-routing cell edge (6.9 um). With
+  # edge lies 0.8 to 1.5 um above a global-routing cell edge (6.9 um cells
+  # from GRT_GRID_ORIGIN, in database units). With
   # the top edge 5.3 um into a cell, the cell's vertical capacity over the
   # SRAM's pins was 0 or 1, and rerouting after the antenna repair failed
   # there (GRT-0232, rehearsal of run r12).
@@ -146,7 +147,7 @@ proc place_sram {inst write_side x y} {
   foreach track [$tracks getGridY] {
     if {$track < $pin_y} continue
     place_at $inst $best $x [expr {$y + [microns [expr {$track - $pin_y}]]}]
-    set top_offset [expr {fmod([microns [[$inst getBBox] yMax]], 6.9)}]
+    set top_offset [expr {fmod([microns [[$inst getBBox] yMax]] - [lindex $::env(GRT_GRID_ORIGIN) 1] / 1000.0, 6.9)}]
     if {[lindex [ring_segments $inst] 0 0] >= $lowest && $top_offset >= 0.8 && $top_offset < 1.5} { return }
   }
 }
