@@ -58,9 +58,12 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 # against 2,011 on the placement at 0.2 (run r06). The channels between the
 # partitions carry the outer partitions' 64 hits up 29.44 um with no cells,
 # and at 0.2 on met2 and 0.1 above, global routing ended with 280 overflows
-# there and at the gaps' feet (run r13), so met2 to met4 keep nearly all
-# their tracks.
-export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.05 met3 0.05 met4 0.05
+# there and at the gaps' feet (run r13). With the grid aligned to the
+# partitions' south edge one cell at the top of that channel stayed over by
+# one track at 0.05, and the incremental route after the repair, which
+# allows no overflow, stopped (GRT-0232), so met2 and met4 keep all their
+# tracks and met3 nearly all.
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0 met3 0.05 met4 0
 # The overflow that is left (253 after 50 iterations, run r13) is almost all
 # in cells of capacity 0 that a pin at a partition's edge reaches: the
 # sample pins on the partitions' south edges, 0.7 um above the south strip,
