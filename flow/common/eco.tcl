@@ -1,0 +1,266 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# FIGURES
+# Each step prints one line: its run time, worst setup and hold slack at each
+# corner, slew and capacitance violations, and the router's violations and
+# antenna nets where the step changed the wires ("-" where it did not).
+set figures_file [open $::env(REPORTS_DIR)/eco_figures.log w]
+
+proc eco_figures {step seconds {router -} {antenna -}} {
+  set line [format "%-24s %6d s" $step $seconds]
+  foreach corner $::env(CORNERS) {
+    append line [format "  %s setup %7.3f hold %7.3f" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  append line [format "  slew %4d  cap %4d  router %4s  antenna %4s" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $router $antenna]
+  puts "ECO $line"
+  puts $::figures_file $line
+  flush $::figures_file
+}
+
+proc eco_step {step script} {
+  set start [clock seconds]
+  uplevel 1 $script
+  return [expr {[clock seconds] - $start}]
+}
+
+proc antenna_nets {} {
+  return [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+}
+
+# DESIGN
+set seconds [eco_step load {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db {*}[hier_options] $::env(ECO_ODB)
+  log_cmd read_sdc $::env(ECO_SDC)
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+}]
+
+# PARASITICS
+# ECO_SPEF pairs each corner with sign-off's extraction of this database. A
+# file older than the database belongs to an earlier layout and is not read.
+# Without it the wires are extracted with ECO_RCX_RULES (corner and rules
+# file), and without those parasitics are estimated from global routing.
+# Nets that a repair changes keep their old parasitics, or none, until the
+# next extraction after detailed routing.
+proc extract_wires {} {
+  if {![env_var_exists_and_non_empty ECO_RCX_RULES]} {
+    log_cmd estimate_parasitics -global_routing
+    return
+  }
+  foreach {corner rules} $::env(ECO_RCX_RULES) {
+    define_process_corner -ext_model_index 0 X
+    log_cmd extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+}
+
+set spef_read [env_var_exists_and_non_empty ECO_SPEF]
+if {$spef_read} {
+  foreach {corner file} $::env(ECO_SPEF) {
+    if {![file exists $file] || [file mtime $file] < [file mtime $::env(ECO_ODB)]} {
+      utl::warn FLW 901 "$file is missing or older than $::env(ECO_ODB), so it is not read."
+      set spef_read 0
+    }
+  }
+}
+set seconds [expr {$seconds + [eco_step parasitics {
+  if {$spef_read} {
+    foreach {corner file} $::env(ECO_SPEF) {
+      log_cmd read_spef -corner $corner $file
+    }
+  } else {
+    extract_wires
+  }
+}]}]
+
+set start [clock seconds]
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_start_drc.rpt
+set report [open $::env(REPORTS_DIR)/eco_start_drc.rpt]
+set router [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
+close $report
+set antenna [antenna_nets]
+eco_figures start [expr {$seconds + [clock seconds] - $start}] $router $antenna
+
+# START POINT
+# Masters, places and pins as routed, to tell afterwards which cells may move
+# and which nets need new wires.
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc inst_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set seconds [eco_step remove_fillers { remove_fillers }]
+eco_figures remove_fillers $seconds
+
+foreach inst [$block getInsts] {
+  set routed_place([$inst getName]) [inst_place $inst]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set routed_pins([$net getName]) [net_pins $net]
+}
+
+# REPAIR
+set seconds [eco_step repair_design {
+  log_cmd global_route -start_incremental
+  repair_design_helper
+}]
+eco_figures repair_design $seconds
+
+set seconds [eco_step repair_setup { repair_timing_helper -setup }]
+eco_figures repair_setup $seconds
+
+set seconds [eco_step repair_hold { repair_timing_helper -hold }]
+eco_figures repair_hold $seconds
+
+# LEGALIZATION
+# Every cell that kept its master and place is locked, so that only new and
+# resized cells move, and is placed again after.
+set seconds [eco_step detailed_placement {
+  source [file join [file dirname [info script]] tie_padding.tcl]
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![info exists routed_place($name)]} continue
+    if {[lindex $routed_place($name) 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}]
+puts "ECO [llength $locked] cells locked"
+eco_figures detailed_placement $seconds
+
+# NETS TO ROUTE AGAIN
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists routed_place($name)] || $routed_place($name) ne [inst_place $inst]} {
+    set moved($name) 1
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set name [$net getName]
+  set changed [expr {![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set changed [info exists moved([[$iterm getInst] getName])]
+  }
+  if {$changed} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "ECO [array size moved] cells new, resized or moved; wires removed from $rewired nets"
+
+set seconds [eco_step global_route { log_cmd global_route -end_incremental }]
+eco_figures global_route $seconds
+
+# DETAILED ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# With ECO_ROUTE_ALL set to 1, every signal wire is removed ahead of each
+# detailed route, and the router starts again from the global routes, which
+# are kept.
+proc clear_wires {} {
+  if {![env_var_equals ECO_ROUTE_ALL 1]} {
+    return
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set seconds [eco_step detailed_route {
+  clear_wires
+  log_cmd detailed_route {*}$route_args
+  extract_wires
+}]
+set antenna [antenna_nets]
+eco_figures detailed_route $seconds [drt::detailed_route_num_drvs] $antenna
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, so repair and routing
+# alternate for up to ECO_ANTENNA_ROUNDS rounds (three by default).
+set rounds 3
+if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
+  set rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+set round 0
+while {$antenna > 0 && $round < $rounds} {
+  incr round
+  set seconds [eco_step repair_antennas_$round { repair_antennas }]
+  eco_figures repair_antennas_$round $seconds
+  set seconds [eco_step detailed_route_$round {
+    clear_wires
+    log_cmd detailed_route {*}$route_args
+    extract_wires
+  }]
+  set antenna [antenna_nets]
+  eco_figures detailed_route_$round $seconds [drt::detailed_route_num_drvs] $antenna
+}
+
+# FILL AND OUTPUT
+# The result takes the place of the flow's 6_1_fill, so that its report and
+# GDS steps run on it.
+set seconds [eco_step fill {
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}]
+eco_figures fill $seconds
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+close $figures_file
