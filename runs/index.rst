@@ -146,4 +146,14 @@ an estimate.
      - 
      - 
 
+   * - r15
+     - trig_top of r10, ECO trial
+     - repair done, reroute stopped
+     - -0.337 (estimate)
+     - 
+     - +0.150 (estimate)
+     - 
+     - 8,386 (router, stopped)
+     - 
+
 Function runs are recorded in ``doc/verification.rst``.

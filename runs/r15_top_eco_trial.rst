@@ -18,9 +18,8 @@ on four threads, because the reworked top had no routed layout yet.
 
 The repairs work on the estimate: slew misses fell from 1,403 to 90,
 capacitance misses from 175 to 125 and setup from -0.483 to -0.337 ns. The
-round's detailed routing did not converge. Routed incrementally it stopped on
-pins without an access point (the case that ``signoff help closing``
-describes), and with every signal wire removed (``TOP_ECO_ROUTE_ALL = 1``) it
-stood at 8,386 violations after 12 passes (46,926 at the first), where it
-was stopped. No figure after routing exists, and the stage is not part of
-``make signoff``.
+round's detailed routing did not converge. Routed again only where nets had
+changed, it stood at 12,207 violations when it was stopped, and with every
+signal wire removed (``TOP_ECO_ROUTE_ALL = 1``) at 8,386 after 12 passes
+(46,926 at the first), where it was stopped too. No figure after routing
+exists, and the stage is not part of ``make signoff``.
