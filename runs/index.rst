@@ -129,8 +129,8 @@ an estimate.
      - 656.88 x 831.64 um, 69%
    * - r13
      - trig_top, cuts outline, r12 views
-     - 5_1_grt, stopped (GRT-0232)
-     - +0.005 after the tree (flow)
+     - 5_1_grt, 0 overflow, stopped in the antenna repair (GRT-0232)
+     - met after global routing (flow)
      - 0 after the tree (flow)
      - met after the tree (flow)
      - 253

@@ -63,10 +63,31 @@ edge and its sample pins lie 1.94 um into the second row of 6.9 um cells,
 whose horizontal and vertical capacity the partition takes, and the channel
 between ``u_stripe2`` and ``u_stripe3`` starts 3.86 um into a cell where
 the channel between ``u_stripe0`` and ``u_stripe1``, which routes, starts
-4.44 um in. The next attempt aligns the partitions' south edge and the
-channels to the cell grid (a south strip of two full cells, or an own cell
-size), as the SRAMs' top edges are aligned, and is judged at global routing
-before detailed routing starts.
+4.44 um in. The last attempt of this work started the routing grid at
+the partitions' south edge (``-grid_origin``, 1.94 um up), lifted the SRAMs
+to the same grid and gave met2 and met4 all their tracks:
+
+.. code-block:: text
+
+   Total           778045        244762           31.46%             3 /  2 / 74   (origin moved, met2-4 at 0.05)
+   Total           819838        240610           29.35%             0 /  0 /  0   (met2 and met4 at 0)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 229 hold buffers.
+   [INFO GRT-0012] Found 676 antenna violations.
+   [INFO GRT-0302] Inserted 359 jumpers for 312 nets.
+   [INFO GRT-0012] Found 391 antenna violations.
+   [INFO GRT-0015] Inserted 2161 diodes.
+   [ERROR GRT-0232] Routing congestion too high.
+
+Global routing then ends with no overflow, and its repair finds no setup
+violation with global-route parasitics at the slow corner and inserts 229
+hold buffers. The flow's antenna repair after it finds 676 violations, and
+the reroute around its 2,161 diodes and 359 jumpers stops with
+``GRT-0232``. The top's long nets in the band and the strip, and the short
+ones into the SRAMs' and partitions' inputs with their small antenna gate
+areas, need far more diodes than on the band outline of run r10 (27 nets
+after the repair there). Neither the cause of that difference nor a
+repair that does not crowd the strip was found in this work.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +106,8 @@ before detailed routing starts.
      - 0
    * - global-route overflow
      - 0
-     - 253, then ``GRT-0232`` after the repair
+     - 253 at first; 0 with the grid at the partitions' edge, then
+       ``GRT-0232`` after the antenna repair
    * - stage reached
      - 6_final, full sign-off
      - 5_1_grt

@@ -25,9 +25,10 @@ sized from the nets across each cut: the die fell from 5.23 to 4.35 mm2 and
 the top's start density rose from 10.8% to 21.0%. The partition was built
 again on it and signed off at -0.334 ns setup (run r12), its best figure
 after three attempts, with 4 slew pins and a port skew miss open. The
-reworked top reached its clock tree with setup met; its global route ends
-with 253 overflows at the partitions' edge pins (run r13), and its detailed
-routing and sign-off were not finished in this work. Every miss is listed
+reworked top routes globally with no overflow and, by the flow's estimate,
+no setup violation (run r13), but the antenna repair after global routing
+needs 2,161 diodes and its reroute stops, so the top was not routed in
+detail or signed off in this work. Every miss is listed
 with its figure and cause in `signoff/pending`.
 
 ## Targets and results
@@ -39,7 +40,7 @@ band outline and the RTL before r11, where no newer one exists.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top +0.005 ns after its clock tree (flow estimate) | r12, r13 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top met after global routing (flow estimate, no routed layout) | r12, r13 |
 | hold at ff, 0.05 ns | met | partition +0.107 ns; top met after its clock tree (flow estimate) | r12, r13 |
 | flat timing, both levels with their SPEF | clean at ss and ff | not run on the reworked top (r10: func ss -1.039 ns, shift failed on the reset pins) | r10 |
 | port clock, scan shift | 25 MHz, 20 MHz | the shift constraints now hold both resets inactive; not yet signed off on the reworked top | r13 |
@@ -50,7 +51,7 @@ band outline and the RTL before r11, where no newer one exists.
 | top start density over its free area | 44% | 21.0% (open, the row sets the die) | floorplan check, r13 |
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
-| global route | no overflow | partition 0; top 253 (open) | r12, r13 |
+| global route | no overflow | partition 0; top 0, then stopped by its antenna repair (open) | r12, r13 |
 | detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top not routed on the reworked outline | r12 |
 | antennas | clean | partition clean | r12 |
 | partition port budgets, all four instances | one budget per port | not run on the reworked top | |
