@@ -131,9 +131,9 @@ an estimate.
      - trig_top, cuts outline, r12 views
      - 5_1_grt, 0 overflow, stopped in the antenna repair (GRT-0232)
      - met after global routing (flow)
-     - 0 after the tree (flow)
-     - met after the tree (flow)
-     - 253
+     - 0 after global routing (flow)
+     - met after global routing (flow)
+     - 253, then 0 with the grid at the partitions' edge
      - not run
      - 4665.32 x 932.96 um, 21.0% of the free area at the start
    * - r14
