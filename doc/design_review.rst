@@ -236,16 +236,19 @@ Bench runs are named as in ``designs/trig_top.json``.
        tracks per micron, 144 in 92 um, against about 153 nets at the mouth.
      - high
      - Judged on the placed top by global routing with the real grid before
-       any change to the band. The alternative fix is a taller band (about
-       112 um, 4.40 mm2).
-     - global-route congestion over the inner partitions, run r11
+       any change to the band: no overflow over the inner partitions at
+       placement (run r11) or after the tree (run r13). The alternative fix
+       is a taller band (about 112 um, 4.40 mm2).
+     - global-route congestion over the inner partitions, runs r11 and r13
    * - R4-2
      - The outer partition's 64 hits climb a 30 um channel, which holds about
        48 to 59 usable tracks if it carries rows, cells and straps.
      - high
      - The channels between the partitions carry no rows and no cells (the
-       keep-outs already cut them), so met2 and met4 give about 78 usable
-       tracks there.
+       keep-outs already cut them). With met2 at 0.2 and met4 at 0.1 the
+       channel between ``u_stripe2`` and ``u_stripe3`` still overflowed at its
+       top, so global routing keeps every met2 and met4 track at the top
+       (run r13, no overflow).
      - floorplan check (no row or cell in a channel), global-route overflow
    * - R4-3
      - The partitions have clearance to the top's rails only at their south

@@ -362,9 +362,11 @@ the full die height and the SRAMs do not.
   cell lands there. ``S0`` and ``S3`` face their write sides to a 30 um gap,
   ``S1`` and ``S2`` theirs to the centre. The gaps and the centre carry
   wires only below the strip.
-* Each SRAM is lifted from the south strip until its top edge lies 0.8 to
-  1.5 um above a global-routing cell edge (6.9 um), which leaves the cell at
-  its top edge enough vertical tracks for the nets to its upper pins.
+* The global-routing cells (6.9 um) start at the partitions' south edge, so
+  that the sample pins on it face a cell of the strip. Each SRAM is lifted
+  from the south strip until its top edge lies 0.8 to 1.5 um above a cell
+  edge of that grid, which leaves the cell at its top edge enough vertical
+  tracks for the nets to its upper pins.
 * The strip above the SRAMs holds each stripe's ``stripe_buffer`` in its
   lower half and its matcher, fenced, in its upper half, in camera-column
   order. The band over the partitions carries the outer partition's hits,
