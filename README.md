@@ -15,7 +15,8 @@ partitions in grey, the rotated SRAMs in blue and the top's cells in colour
 by unit, in the band and the strip above the row and, for the read ports'
 registers, in the channels between the SRAM pairs. It is made by
 `make trig_top-image` (`flow/trig_top/image.py`) from the placed database and
-copied here.
+copied here. `doc/pixel_stripe_layout.png` shows the routed partition of run
+r12, made by `make pixel_stripe-layout-image` from the flow's own picture.
 
 **The design is not signed off.** At closure the buses that crossed the
 top's busiest cuts were narrowed in the RTL (each stripe's matches reduced
@@ -41,7 +42,7 @@ band outline and the RTL before r11, where no newer one exists.
 | target | requirement | measured | source |
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top met after global routing (flow estimate, no routed layout) | r12, r13 |
-| hold at ff, 0.05 ns | met | partition +0.107 ns; top met after its clock tree (flow estimate) | r12, r13 |
+| hold at ff, 0.05 ns | met | partition +0.107 ns; top met after global routing's repair (flow estimate) | r12, r13 |
 | flat timing, both levels with their SPEF | clean at ss and ff | not run on the reworked top (r10: func ss -1.039 ns, shift failed on the reset pins) | r10 |
 | port clock, scan shift | 25 MHz, 20 MHz | the shift constraints now hold both resets inactive; not yet signed off on the reworked top | r13 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
@@ -70,7 +71,8 @@ and the synthesized counts are judged against the estimates here.
 The tools are those on the machine image: the sign-off command `signoff`
 (the project's sign-off; only `SIGNOFF PASS` counts as signed off),
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog and KLayout, with sky130A under `$PDK_ROOT`.
+Verilator, Icarus Verilog and KLayout, with sky130A under `$PDK_ROOT`, and
+ImageMagick's `convert` for the partition's picture.
 
 | command | what it does |
 |---|---|
