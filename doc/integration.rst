@@ -78,6 +78,14 @@ Chains 0 to 15 are the partitions' (chain ``4*s + i`` is partition ``s``'s
 chain ``i``), 16 to 19 the top's core-domain chains and 20 its ``port_clk``
 chain. Each chain stays in one clock domain.
 
+During shift the tester must hold ``core_rst_n`` and ``port_rst_n``
+inactive, since the shift constraints time them so (a reset that moved would
+clear the chains through the synchronizers' bypass). After a scan test the
+partitions' configuration copies hold the values shifted into them, because
+the bank sends a value only when the register port writes it, so a core
+reset of at least four ``core_clk`` cycles must follow the test before
+functional use.
+
 Partition budgets
 -----------------
 

@@ -117,3 +117,12 @@ The three partition mutants that survive have no better test yet. They need
 a run that reads a hit row or ``visit_valid`` before its first write after
 reset, and one that checks clock gating of a hit row, which no output shows.
 The scan shift run checks shift alone, not capture.
+
+Known weaknesses:
+
+* The bench's runs take about 33 s of simulation in the partition's
+  sign-off against a budget of 40 s, so a further run has little room.
+* The index map and the reset values of the partition configuration are
+  written out in both ``rtl/reg_bank.sv`` and ``rtl/config_input.sv``. The
+  ``rate_reset`` run fails if the two disagree on a reset value, but a wrong
+  index for a register that no run writes alone would go unseen.
