@@ -123,6 +123,6 @@ Known weaknesses:
 * The bench's runs take about 33 s of simulation in the partition's
   sign-off against a budget of 40 s, so a further run has little room.
 * The index map and the reset values of the partition configuration are
-  written out in both ``rtl/reg_bank.sv`` and ``rtl/config_input.sv``. The
-  ``rate_reset`` run fails if the two disagree on a reset value, but a wrong
-  index for a register that no run writes alone would go unseen.
+  written out in both ``rtl/reg_bank.sv`` and ``rtl/config_input.sv``, and
+  no check compares the two files. Only the bench runs, through the rate
+  loop's behaviour, would show a difference.
