@@ -148,12 +148,12 @@ an estimate.
 
    * - r15
      - trig_top of r10, ECO trial
-     - repair done, reroute stopped
-     - -0.337 (estimate)
+     - rerouted, stopped in the antenna round
+     - -1.056
      - 
-     - +0.150 (estimate)
+     - +0.139
      - 
-     - 8,386 (router, stopped)
+     - 8,147 (router), then stopped
      - 
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -39,6 +39,10 @@ The layout, netlist and views of run r10 were timed again with ``signoff run
      - 3.996 / 0.565 ns
      - 3.996 / 0.565 ns
 
+The project's flat timing (``scripts/flat_timing.tcl``) on the same netlists
+and parasitics passes shift at both corners with the change: setup 3.996 and
+hold 0.474 ns at ss, setup 10.485 and hold 0.102 ns at ff.
+
 The partition's shift mode passed recovery (21.153 ns) and removal
 (0.522 ns) on its 24 ns reset budget before the change and is left as it is.
 Not run: the same check on the reworked top, which was not routed in this

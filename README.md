@@ -43,7 +43,7 @@ band outline and the RTL before r11, where no newer one exists.
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top met after global routing (flow estimate, no routed layout) | r12, r13 |
 | hold at ff, 0.05 ns | met | partition +0.107 ns; top met after global routing's repair (flow estimate) | r12, r13 |
-| flat timing, both levels with their SPEF | clean at ss and ff | not run on the reworked top (r10: func ss -1.039 ns, shift failed on the reset pins) | r10 |
+| flat timing, both levels with their SPEF | clean at ss and ff | not run on the reworked top (r10: func ss -1.039 ns; shift passes with the new shift constraints, setup 3.996 ns, hold 0.102 ns at ff) | r10, r14 |
 | port clock, scan shift | 25 MHz, 20 MHz | the shift constraints now hold both resets inactive; not yet signed off on the reworked top | r13 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
