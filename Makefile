@@ -75,7 +75,9 @@ check-floorplan-ci: trig_top-floorplan
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
-# each level, from the routed databases.
+# each level, from the routed databases and, for the parasitics at each
+# corner, from sign-off's extraction, so make signoff comes first. The top's
+# abstract gets antenna values by the partition's procedure.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: pixel_stripe-views
@@ -88,7 +90,17 @@ handoff: pixel_stripe-views
 	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner VIEWS_DIR=$(HANDOFF) ABSTRACT_SOURCE=6_final || exit 1; \
 	done
-	cp $(TOP_RESULTS)/trig_top.lef $(HANDOFF)/
+	openroad -python -no_init -exit $(ROOT)/flow/common/antenna_diff.py $(TOP_RESULTS)/6_final.odb $(HANDOFF)/trig_top_diff.txt
+	python3 $(ROOT)/flow/common/antenna_lef.py $(TOP_RESULTS)/trig_top.lef $(HANDOFF)/trig_top.lef $(HANDOFF)/trig_top_diff.txt
 	for ext in gds v spef sdc; do \
 	  cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/trig_top.$$ext || exit 1; \
 	done
+	# Sign-off's own extraction at each corner, and the SDC of each mode.
+	for level in pixel_stripe trig_top; do \
+	  for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	# The mode files source their shared parts through CONSTRAINTS_DIR.
+	mkdir -p $(HANDOFF)/constraints
+	cp $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl $(HANDOFF)/constraints/

@@ -51,6 +51,11 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
+# The long-wire buffers of detail_place_pre.tcl on nets that run down the
+# SRAM columns, which have no rows, stood beyond the legalizer's default
+# reach of 100 rows (DPL-0036 on 9 buffers), as the tree's hold buffers do
+# after it (post_cts.tcl).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # ROUTING
 # The band and the strip are the only place for top nets. Met1 keeps the
@@ -84,6 +89,16 @@ export GRT_GRID_ORIGIN = 0 1940
 # rerouted strip overflowed (GRT-0232, trial of run r12). The top keeps a
 # margin of 10, and the flow's repair after detailed routing takes the rest.
 export ANTENNA_RATIO_MARGIN = 10
+# With a margin of 10 the flow's own repair on the r13 tree still found 676
+# nets, put 2,161 diodes in and stopped with GRT-0232 in the incremental
+# route, which allows no overflow. The flow's round is therefore off, and
+# the hook (global_route_post.tcl) repairs by jumpers first, which cleared
+# 250 of 638 nets on the same tree with no cell, then by diodes in three
+# rounds that may end with some overflow for detailed routing to settle.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ANTENNA_JUMPER_ITERATIONS = 3
+export ANTENNA_DIODE_ITERATIONS = 3
+export ANTENNA_ALLOW_CONGESTION = 1
 
 
 # SCAN
