@@ -86,9 +86,9 @@ export GRT_GRID_ORIGIN = 0 1940
 
 # At a ratio margin of 30 the repair after global routing found 543 pins
 # near the limit, inserted 2,594 diodes in two rounds in the strip, and the
-# rerouted strip overflowed (GRT-0232, trial of run r12). The top keeps a
-# margin of 10, and the flow's repair after detailed routing takes the rest.
-export ANTENNA_RATIO_MARGIN = 10
+# rerouted strip overflowed (GRT-0232, trial of run r12), so run r13 had a
+# margin of 10.
+export ANTENNA_RATIO_MARGIN = 30
 # With a margin of 10 the flow's own repair on the r13 tree still found 676
 # nets, put 2,161 diodes in and stopped with GRT-0232 in the incremental
 # route, which allows no overflow. The flow's round is therefore off, and
@@ -99,6 +99,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export ANTENNA_JUMPER_ITERATIONS = 3
 export ANTENNA_DIODE_ITERATIONS = 3
 export ANTENNA_ALLOW_CONGESTION = 1
+# After those rounds the global routes' check left 7 nets, but the check on
+# the detailed routes found 188, and each round after detailed routing
+# inserted diodes, moved their neighbours and routed again from about 15,000
+# violations for another 20 minutes (run r16). The repair after global
+# routing therefore aims at 70% of each limit (margin 30, the stock value,
+# which with the jumpers first and congestion allowed no longer stops the
+# route), and detailed routing gets two antenna rounds; the ECO stage on the
+# routed database takes what is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 
 # SCAN
