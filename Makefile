@@ -53,7 +53,7 @@ signoff:
 	signoff run signoff/trig_top.toml -j 8 || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_STRIPE_ODB=$(FINAL_STRIPE) SCAN_TOP_ODB=$(FINAL_TOP) || status=1; \
-	$(MAKE) check-budgets BUDGET_ODB=$(FINAL_TOP) || status=1; \
+	$(MAKE) check-budgets BUDGET_ODB=$(FINAL_TOP) BUDGET_SPEF_DIR=$(BUILD)/signoff/trig_top/parasitics || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) utilization || status=1; \

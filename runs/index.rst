@@ -155,5 +155,14 @@ an estimate.
      - 
      - 8,147 (router), then stopped
      - 
+   * - r16
+     - trig_top, cuts outline, r12 views with outputs' diffusion
+     - 5_2 detailed route, stopped in the reroute after its first antenna round
+     - +0.070 after global routing (flow)
+     - 0 after global routing (flow)
+     - +0.150 after global routing (flow)
+     - 0
+     - 323 (router, pass 64), then about 700 after one antenna round
+     - 4665.32 x 932.96 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -1,10 +1,15 @@
 # PARTITION PORT BUDGETS
-# The placed top is checked against the partition's budget table in func
-# mode, the late side at the slow corner and the early side at the fast one.
+# The top is checked against the partition's budget table in each mode, the
+# late side at the slow corner and the early side at the fast one.
 # The check reads the placed database as it stands and never starts the
 # flow, so a missing database fails it (trig_top-place builds one).
 BUDGET_WORK ?= $(BUILD)/budgets
 BUDGET_ODB ?= $(TOP_RESULTS)/3_place.odb
+# Both modes by default. BUDGET_SPEF_DIR names a folder of SPEF by corner
+# (make signoff passes sign-off's extraction of the final top); left empty,
+# the wires are estimated from the placement.
+BUDGET_MODES ?= func shift
+BUDGET_SPEF_DIR ?=
 BUDGET_CHECK = BUDGET_ODB=$(BUDGET_ODB) openroad -no_init -no_splash -threads 3 -exit $(ROOT)/scripts/check_budgets.tcl
 BUDGET_TIGHT := $(ROOT)/tests/cases/pixel_stripe_budget_tightened.tcl
 
@@ -12,9 +17,12 @@ BUDGET_TIGHT := $(ROOT)/tests/cases/pixel_stripe_budget_tightened.tcl
 check-budgets:
 	mkdir -p $(BUDGET_WORK)
 	status=0; \
-	for corner in slow fast; do \
-	  BUDGET_CORNER=$$corner $(BUDGET_CHECK) > $(BUDGET_WORK)/$$corner.log 2>&1 || status=1; \
-	  cat $(BUDGET_WORK)/$$corner.log; \
+	for mode in $(BUDGET_MODES); do \
+	  for corner in slow fast; do \
+	    BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_SPEF_DIR=$(BUDGET_SPEF_DIR) \
+	      $(BUDGET_CHECK) > $(BUDGET_WORK)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(BUDGET_WORK)/$${mode}_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status
 

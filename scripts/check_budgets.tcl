@@ -21,7 +21,8 @@ proc ns {seconds} {
 set budget_corner [setting BUDGET_CORNER slow]
 set budget_table [setting BUDGET_TABLE constraints/pixel_stripe_budget.tcl]
 set budget_odb [setting BUDGET_ODB build/trig_top/results/sky130hd/trig_top/base/3_place.odb]
-set budget_mode func
+set budget_mode [setting BUDGET_MODE func]
+set budget_spef_dir [setting BUDGET_SPEF_DIR ""]
 set clock_name core_clk
 set partition pixel_stripe
 set instances {u_stripe0 u_stripe1 u_stripe2 u_stripe3}
@@ -35,6 +36,17 @@ if {![info exists cell_corner($budget_corner)]} {
   fail_now "BUDGET_CORNER must be slow or fast, not $budget_corner"
 }
 set budget_side $corner_side($budget_corner)
+if {$budget_mode ni {func shift}} {
+  fail_now "BUDGET_MODE must be func or shift, not $budget_mode"
+}
+# With a folder of extracted parasitics (sign-off's, one SPEF a corner) the
+# routed top is timed on them; without one the wires are estimated from the
+# placement.
+set budget_spef ""
+if {$budget_spef_dir ne ""} {
+  set budget_spef [file join $budget_spef_dir $cell_corner($budget_corner).spef]
+  if {![file exists $budget_spef]} { fail_now "$budget_spef is missing" }
+}
 set libraries [list \
   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$cell_corner($budget_corner).lib \
   build/trig_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
@@ -65,9 +77,13 @@ read_db $budget_odb
 foreach library $libraries {
   read_liberty $library
 }
-read_sdc constraints/trig_top_func.sdc
+read_sdc constraints/trig_top_$budget_mode.sdc
 source $layer_rc
-estimate_parasitics -placement
+if {$budget_spef ne ""} {
+  read_spef $budget_spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Figures count from the mean clock arrival of the registers, which is 0 while
 # the clocks are ideal.
@@ -225,6 +241,7 @@ foreach instance $instances {
 # REPORT
 puts ""
 puts "Partition port budgets of $partition in $budget_mode mode, $budget_corner corner ($budget_side side), from $budget_table"
+puts "Parasitics: [expr {$budget_spef eq "" ? "estimated from the placement" : $budget_spef}]"
 puts [format "Reference %.3f ns after the edge of %s, period %.3f ns" $reference $clock_name $period]
 puts ""
 foreach line [concat $failing_lines $constant_lines] { puts $line }
