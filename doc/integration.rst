@@ -126,73 +126,202 @@ configuration pins are ``cfg_load``, ``cfg_index[2:0]`` and
 ``cfg_value[15:0]``, an addressed write from the top's register bank.
 
 ``make check-budgets`` times every port of every instance in the top against
-this table. It has not been run on the reworked top. On the final top of the
-band outline (run r10, placement parasitics, RTL before run r11) 13 of 948
-ports missed at the slow corner and none at the fast corner:
+this table, in both modes, the late side at ss and the early side at ff, on
+sign-off's extraction of the final top. On the final top of run r17 it
+finds 13 of 708 ports over in func at ss and 32 of 704 in shift at ss, and
+none at ff. The worst slack of each group, in ns (negative is a miss):
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - budget (ns)
+     - mode, corner
      - u_stripe0
      - u_stripe1
      - u_stripe2
      - u_stripe3
    * - ``dig_sample`` in
-     - 8.5
-     - 5.94
-     - 8.03
-     - 7.69
-     - 5.94
+     - func ss
+     - +2.470
+     - +2.468
+     - +2.463
+     - +2.469
+   * - ``dig_sample`` in
+     - func ff
+     - +0.114
+     - +0.115
+     - +0.116
+     - +0.114
+   * - ``dig_sample`` in
+     - shift ss
+     - +0.270
+     - +0.268
+     - +0.263
+     - +0.269
+   * - ``dig_sample`` in
+     - shift ff
+     - +0.114
+     - +0.115
+     - +0.116
+     - +0.114
    * - ``dig_valid``, ``dig_slot`` in
-     - 10.0
-     - 10.42
-     - 8.86
-     - 8.34
-     - 9.87
+     - func ss
+     - +1.523
+     - +2.293
+     - +0.227
+     - -0.172
+   * - ``dig_valid``, ``dig_slot`` in
+     - func ff
+     - +0.487
+     - +0.303
+     - +0.606
+     - +0.829
+   * - ``dig_valid``, ``dig_slot`` in
+     - shift ss
+     - -2.177
+     - -1.407
+     - -3.473
+     - -3.872
+   * - ``dig_valid``, ``dig_slot`` in
+     - shift ff
+     - +0.487
+     - +0.303
+     - +0.606
+     - +0.829
    * - ``cfg`` in
-     - 9.0
-     - 5.58
-     - 4.91
-     - 6.22
-     - 6.95
+     - func ss
+     - +6.193
+     - +6.357
+     - +2.196
+     - +1.220
+   * - ``cfg`` in
+     - func ff
+     - +0.389
+     - +0.332
+     - +1.220
+     - +1.480
+   * - ``cfg`` in
+     - shift ss
+     - +6.193
+     - +6.357
+     - +2.196
+     - +1.220
+   * - ``cfg`` in
+     - shift ff
+     - +0.389
+     - +0.332
+     - +1.220
+     - +1.480
    * - ``core_rst_n`` in
-     - 6.0
-     - 4.09
-     - 3.46
-     - 3.52
-     - 4.47
+     - func ss
+     - +0.651
+     - +1.694
+     - +1.760
+     - +1.189
+   * - ``core_rst_n`` in
+     - func ff
+     - +1.617
+     - +1.313
+     - +1.324
+     - +1.513
    * - ``hit`` out
-     - 6.0
-     - 3.71
-     - 4.55
-     - 5.03
-     - 5.02
-   * - ``scan_in`` in (func)
-     - 6.0
-     - 6.83
-     - 5.56
-     - 3.38
-     - 2.19
-   * - ``scan_out`` out (func)
-     - 6.0
-     - 7.15
-     - 6.97
-     - 2.78
-     - 2.67
+     - func ss
+     - +2.655
+     - +3.157
+     - +1.409
+     - +3.259
+   * - ``hit`` out
+     - func ff
+     - +0.404
+     - +0.168
+     - +0.268
+     - +0.351
+   * - ``hit`` out
+     - shift ss
+     - +2.655
+     - +3.157
+     - +1.409
+     - +3.259
+   * - ``hit`` out
+     - shift ff
+     - +0.404
+     - +0.168
+     - +0.268
+     - +0.351
+   * - ``scan_in`` in
+     - func ss
+     - -0.857
+     - +0.438
+     - +3.230
+     - +3.706
+   * - ``scan_in`` in
+     - func ff
+     - +1.576
+     - +1.258
+     - +0.428
+     - +0.236
+   * - ``scan_in`` in
+     - shift ss
+     - -1.857
+     - -0.562
+     - +2.230
+     - +2.706
+   * - ``scan_in`` in
+     - shift ff
+     - +1.576
+     - +1.258
+     - +0.428
+     - +0.236
+   * - ``scan_out`` out
+     - func ss
+     - -0.924
+     - -1.306
+     - +2.443
+     - +3.706
+   * - ``scan_out`` out
+     - func ff
+     - +1.471
+     - +1.377
+     - +0.663
+     - +0.275
+   * - ``scan_out`` out
+     - shift ss
+     - -1.924
+     - -2.306
+     - +1.443
+     - +2.706
+   * - ``scan_out`` out
+     - shift ff
+     - +1.471
+     - +1.377
+     - +0.663
+     - +0.275
 
-The misses are ``dig_slot[1]`` of ``u_stripe0``, which runs 3.1 mm from the
-south centre through the band, and the func-mode scan ports of the west
-pair, whose pins are on the east edge.
+The misses are ``dig_valid`` and ``dig_slot``, which run about 3 mm from the
+south centre to the outer partitions (up to 4.9 ns of buffered wire at ss),
+and the scan ports of the west pair, whose pins are on the east edge. The
+shift budgets of 21.0 and 24.0 ns assumed about 1 ns between the top's pins
+and the partitions; the partition's own sign-off in shift (run r12) has
+21.255 ns of setup slack at ss against those budgets, so a wider shift
+budget is the expected fix, but it has not been made or signed off at the
+partition. These are open in
+``signoff/pending``.
 
 Views
 -----
 
-``make handoff`` collects the GDS, LEF, Liberty (slow, fast, typical, each
-written in a session of its own), netlist, SPEF and SDC of each level into
-``build/handoff``. It has not been run on the reworked layouts of runs r12
-and r13. It was run on the layouts of runs r08 and r10, which are
-not signed off. The top's Liberty is written with the SDC's driving cell on
-its clock pins, so its arcs carry that cell's delay. Figures that rest on
-the SRAM's typical-only Liberty are estimates.
+``make handoff`` collects, from the routed databases and after ``make
+signoff``, the GDS, LEF, Liberty (slow, fast, typical, each written in a
+session of its own), netlist and flow SPEF of each level, sign-off's SPEF of
+each level at ss, tt and ff, and the constraints folder (the mode files
+``*_func.sdc`` and ``*_shift.sdc`` source their shared parts through
+``CONSTRAINTS_DIR``) into ``build/handoff``. The views are built, not
+committed. The partition's LEF carries an antenna gate area of 0.06 um2 on
+each input and, on 67 of its 68 outputs, the diffusion area of the driver
+inside (``flow/common/antenna_diff.py``); the top's LEF gets the same
+treatment. It has not been run on the layouts of runs r12 and r17 in this
+work. The top's Liberty is written with the SDC's driving cell on its clock
+pins, so its arcs carry that cell's delay. Figures that rest on the SRAM's
+typical-only Liberty are estimates: every path to or from an SRAM pin, the
+SRAMs' 109.2 mW of the top's 136.1 mW, and the IR drop that follows from
+it.

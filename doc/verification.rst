@@ -102,10 +102,11 @@ Rows that name run r09 or earlier were not repeated.
      - all 4 partition chains (1598 to 1599 flops) and all 21 top chains
        pass, every scan flop on exactly one chain; the self-test's two
        broken chains fail
-   * - scan shift, final netlists (partition of run r08, top of run r10)
-     - the partition's 4 chains pass (1618 to 1619 flops); the top's 21
-       chains pass with the partitions' final netlists inside (688 s of
-       simulation)
+   * - scan shift, final netlists (partition of run r12, top of run r17)
+     - the partition's 4 chains pass (128 s of simulation); the top's 21
+       chains pass with the partitions' final netlists inside, 3,302 shift
+       cycles (872 s of simulation). On the partition of run r08 and the
+       top of run r10 they passed as well.
    * - gate-level simulation by the sign-off command, the partition's
        synthesized and final netlists in the top bench
      - first run (r07) failed with one seed: the trigger result registers

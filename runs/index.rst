@@ -164,5 +164,14 @@ an estimate.
      - 0
      - 323 (router, pass 64), then about 700 after one antenna round
      - 4665.32 x 932.96 um
+   * - r17
+     - trig_top, cuts outline, r12 views, south-edge stacks removed
+     - 6_final, full sign-off of the top
+     - -0.901
+     - -2.151
+     - +0.059
+     - 0
+     - 294 (router), 219 KLayout m4.1, 4 LVS shorts, 6 antenna nets
+     - 4665.32 x 932.96 um, 83.5% with the macros
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -10,61 +10,88 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the top as placed on the reworked outline (run r13): the
-partitions in grey, the rotated SRAMs in blue and the top's cells in colour
-by unit, in the band and the strip above the row and, for the read ports'
-registers, in the channels between the SRAM pairs. It is made by
-`make trig_top-image` (`flow/trig_top/image.py`) from the placed database and
-copied here. `doc/pixel_stripe_layout.png` shows the routed partition of run
-r12, made by `make pixel_stripe-layout-image` from the flow's own picture.
+The picture shows the routed top of run r17: the partitions in grey, the
+rotated SRAMs in blue and the top's cells in colour by unit, in the band and
+the strip above the row and, for the read ports' registers, in the channels
+between the SRAM pairs. It is made by `make trig_top-layout-image`
+(`flow/trig_top/image.py`) from the final layout's DEF and copied here.
+`doc/pixel_stripe_layout.png` shows the routed partition of run r12, made by
+`make pixel_stripe-layout-image` from the flow's own picture.
 
 **The design is not signed off.** At closure the buses that crossed the
-top's busiest cuts were narrowed in the RTL (each stripe's matches reduced
-to its own winner, the read data paired beside the SRAMs, the partition
-configuration sent as an addressed write; run r11), and the outline was
+top's busiest cuts were narrowed in the RTL (run r11) and the outline was
 sized from the nets across each cut: the die fell from 5.23 to 4.35 mm2 and
 the top's start density rose from 10.8% to 21.0%. The partition was built
 again on it and signed off at -0.334 ns setup (run r12), its best figure
-after three attempts, with 4 slew pins and a port skew miss open. The
-reworked top routes globally with no overflow and, by the flow's estimate,
-no setup violation (run r13), but the antenna repair after global routing
-needs 2,161 diodes and its reroute stops, so the top was not routed in
-detail or signed off in this work. Every miss is listed
-with its figure and cause in `signoff/pending`.
+after three attempts. The reworked top is now routed to GDS and signed off
+in full (run r17): global routing ends with no overflow, hold is met, IR
+drop, LVS of the partitions' edge, equivalence and gate-level simulation
+pass, and setup misses by 0.901 ns on five paths from the south centre's
+`dig_valid` and `dig_slot` pins to the east pair. Its 294 router violations,
+219 DRC markers and 4 LVS shorts all stand at the rotated SRAMs' met4 pin
+edges, which four router settings have not cleared. Every miss is listed
+with its figure, cause and attempts in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the sign-off run of the partition (r12), the placement
-report and flow logs of the top (r11, r13) and the testbench, on the RTL of
-run r11. Figures of the top's routed layout are those of run r10, on the
-band outline and the RTL before r11, where no newer one exists.
+Figures come from the sign-off runs of the partition (r12) and the top
+(r17, commit `296bad4` of the flow, with the project's own scripts on the
+same layout), the placement report and flow logs of the top (r11, r16) and
+the testbench, on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top met after global routing (flow estimate, no routed layout) | r12, r13 |
-| hold at ff, 0.05 ns | met | partition +0.107 ns; top met after global routing's repair (flow estimate) | r12, r13 |
-| flat timing, both levels with their SPEF | clean at ss and ff | not run on the reworked top (r10: func ss -1.039 ns; shift passes with the new shift constraints, setup 3.996 ns, hold 0.102 ns at ff) | r10, r14 |
-| port clock, scan shift | 25 MHz, 20 MHz | the shift constraints now hold both resets inactive; not yet signed off on the reworked top | r13 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top WNS -0.901 ns (5 of 10,013 endpoints, TNS -2.151 ns) | r12, r17 |
+| hold at ff, 0.05 ns | met | partition +0.107 ns; top +0.068 ns at ff, +0.059 ns at tt | r12, r17 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -1.079 ns (276 endpoints, worst dig_slot[0] to u_stripe2); func at ff +3.577 ns setup, +0.068 ns hold; shift +6.383 ns at ss and +11.292 ns at ff, hold +0.068 ns at ff: pass | r17 |
+| port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
-| outline | 5:1 | 4665.32 x 932.96 um (4.353 mm2), goal 3.79 mm2 open | r11 |
+| outline | 5:1 | 4665.32 x 932.96 um (4.353 mm2), goal 3.79 mm2 open | r11, r17 |
 | partition utilization at start | 48% | 48.1% of the die | floorplan check, r13 |
 | top start density over its free area | 44% | 21.0% (open, the row sets the die) | floorplan check, r13 |
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
-| global route | no overflow | partition 0; top 0, then stopped by its antenna repair (open) | r12, r13 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top not routed on the reworked outline | r12 |
-| antennas | clean | partition clean | r12 |
-| partition port budgets, all four instances | one budget per port | not run on the reworked top | |
-| scan | full scan, chains in one domain | each pair channel's capture and read-port registers stitched as one segment of 82 flops; not yet shifted on the reworked netlists | r13 |
-| IR drop | 3% static, 1.5% a level | partition passes | r12 |
+| global route | no overflow | partition 0; top 0 | r12, r16 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 294 router violations, 219 KLayout m4.1 markers and 4 LVS shorts, all at SRAM pin edges (open) | r12, r17 |
+| antennas | clean | partition clean; top 6 nets (open) | r12, r17 |
+| slew and capacitance | within the cells' limits | partition 4 slew and 1 capacitance pin; top 292 slew and 23 capacitance pins at ss (open) | r12, r17 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.480 ns; top 1.542 ns at ss (open) | r12, r17 |
+| partition port budgets, all four instances | one budget per port | func: 13 of 708 over at ss, none at ff; shift: 32 of 704 over at ss, none at ff (open) | r17 |
+| scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.997% (17.9 mV) | r12, r17 |
+| power | estimate | top 136.1 mW, 109.2 of it the SRAMs' typical-only view; each partition 20.14 mW | r12, r17 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
-| top cells | about 16,000 | 15,094 synthesized standard cells | r11 |
+| top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
 The planned partition size is taken as about 17,400 cells: the locked cell
 counts (30,000 a partition, 32,000 for the top) are a loose ceiling at twice
 the estimates, since synthesis settings alone move a count by about half,
 and the synthesized counts are judged against the estimates here.
+
+## Closed and open
+
+The figures above come from commit `296bad4` (the flow of run r17) and, for
+the partition, from the flow of run r12, which that commit leaves unchanged
+but for the antenna values of its abstract. No release has been made: a
+release is the commit on which one `make signoff` from a clean checkout
+gives the figures here, and that run has not been made in this work, since
+the layouts above were built stage by stage and the design is not signed
+off.
+
+Closed at both levels: function (bench, coverage, mutants, four-state run),
+equivalence, gate-level simulation, crossings, constraints, global routing
+with no overflow, IR drop, power, the partition's DRC, LVS and antennas, the
+top's LVS at the partitions' edge, flat timing in shift and in func at ff,
+and scan shift on the final netlists (run r17).
+
+Open, each in `signoff/pending` with its figure, cause and attempts:
+setup at ss (partition -0.334 ns, top -0.901 ns, flat -1.079 ns); the top's
+routing at the SRAMs' pin edges (294 router violations, 219 m4.1 markers,
+4 LVS shorts); 6 antenna nets; slew and capacitance at both levels; clock
+skew and port skew at both levels; the partition port budgets in func and
+shift at ss; the die-area goal and the top's start density, which the row
+of SRAMs sets.
 
 ## Use
 
