@@ -307,6 +307,38 @@ budget is the expected fix, but it has not been made or signed off at the
 partition. These are open in
 ``signoff/pending``.
 
+Clocks, supplies and open items
+-------------------------------
+
+Clock insertion from the pin to the registers, by sign-off on the final top
+of run r17 (mean over the top's own registers): ``core_clk`` 7.363 ns at
+ss, 4.085 ns at tt and 2.676 ns at ff; ``port_clk`` 1.308, 0.705 and 0.463
+ns. The ``core_clk`` tree spreads from 6.01 to 8.76 ns at ss, and the
+partitions' clock pins are reached at about 2.9 ns, so a chip clock that
+the integration balances against this block should use the mean above and
+leave the block's own skew to the open ``trig_top:clocks`` row.
+
+Resets are asynchronous in assertion and synchronized in release inside
+the block: at least four ``core_clk`` cycles on ``core_rst_n`` and four
+``port_clk`` cycles on ``port_rst_n``, both held inactive during shift.
+
+Supplies: ``VDD`` and ``VSS`` are the met5 straps across the whole width
+(1.6 um wide at a 27.2 um pitch, with pairs laid over the SRAMs' ring
+segments and the south strip). The static IR-drop run fed each net at both
+ends of every met5 strap (72 points a net, ``scripts/power_sources.tcl``,
+written into ``signoff/trig_top_sources.toml``) and read 0.997% (17.9 mV)
+at the worst instance; a chip grid that feeds the straps elsewhere must
+check its own drop.
+
+What the integration must know of the open items (all in
+``signoff/pending``): the design is not signed off; the top misses setup
+at ss by 0.901 ns on the ``dig_valid`` and ``dig_slot`` routes to the east
+pair, which tightens the ``dig_valid`` and ``dig_slot`` input budgets at
+the chip by that much until fixed; the layout has 294 router violations,
+219 DRC markers and 4 LVS shorts at the SRAMs' pin edges and 6 antenna
+nets, so the GDS is not manufacturable as it stands; slew, capacitance and
+clock skew miss at both levels.
+
 Views
 -----
 
