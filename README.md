@@ -22,9 +22,10 @@ between the SRAM pairs. It is made by `make trig_top-layout-image`
 top's busiest cuts were narrowed in the RTL (run r11) and the outline was
 sized from the nets across each cut: the die fell from 5.23 to 4.35 mm2 and
 the top's start density rose from 10.8% to 21.0%. The partition was built
-again on it and signed off at -0.334 ns setup (run r12), its best figure
-after three attempts. The reworked top is now routed to GDS and signed off
-in full (run r17): global routing ends with no overflow, hold is met, IR
+again on it and taken through a full sign-off run at -0.334 ns setup (run
+r12), its best figure after three attempts, which fails. The reworked top is
+now routed to GDS and taken through a full sign-off run (run r17), which
+fails as well: global routing ends with no overflow, hold is met, IR
 drop, LVS of the partitions' edge, equivalence and gate-level simulation
 pass, and setup misses by 0.901 ns on five paths from the south centre's
 `dig_valid` and `dig_slot` pins to the east pair. Its 294 router violations,
