@@ -20,9 +20,16 @@
 # hit       up to 1.5 mm to the column mask register 1.5, its select and setup
 #           1.0, the rest kept for the top
 # scan      func: the shift budget scaled to the core period
-#           shift: top pin 20.0, up to 3 mm from the east bay 3.0, tree 1.0
+#           shift: top pin 20.0, then the route from the east edge to the
+#           far partition (see shift)
 # shift     dig and reset come from the top pins at 20.0 through a buffer or
-#           the reset bypass
+#           the reset bypass. dig_valid, dig_slot and scan first had 21.0
+#           and 24.0, which took 1 ns from the pins at the south centre and
+#           the east edge to the far partitions; on the final top of run r17
+#           those 3 mm routes take up to 4.9 ns (dig_valid to u_stripe3,
+#           24.87) and 6.3 ns (scan_out of u_stripe1, 26.31) at ss, so the
+#           shift budgets of slot and scan are 26.0 and 28.0. The partition's
+#           own shift paths had 21.3 ns of slack at ss under the old ones.
 
 set stripe_period(func)  13.333
 set stripe_period(shift) 50.0
@@ -35,8 +42,8 @@ set stripe_budget(func,hit)    {0.0 6.0}
 set stripe_budget(func,scan)   {0.0 6.0}
 
 set stripe_budget(shift,dig)   {0.0 21.0}
-set stripe_budget(shift,slot)  {0.0 21.0}
+set stripe_budget(shift,slot)  {0.0 26.0}
 set stripe_budget(shift,cfg)   {0.0 9.0}
 set stripe_budget(shift,reset) {0.0 24.0}
 set stripe_budget(shift,hit)   {0.0 6.0}
-set stripe_budget(shift,scan)  {0.0 24.0}
+set stripe_budget(shift,scan)  {0.0 28.0}

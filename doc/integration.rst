@@ -104,7 +104,7 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
      - 0.0 / 21.0
    * - ``dig_valid``, ``dig_slot[2:0]``
      - 0.0 / 10.0
-     - 0.0 / 21.0
+     - 0.0 / 26.0
    * - ``cfg_*`` inputs (registered at the pins)
      - 0.0 / 9.0
      - 0.0 / 9.0
@@ -116,7 +116,7 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
      - 0.0 / 6.0
    * - ``scan_*``
      - 0.0 / 6.0
-     - 0.0 / 24.0
+     - 0.0 / 28.0
 
 The partition's sample pins are on its south edge, its hit pins on its east
 edge above the SRAMs' halo (694.92 um and up from its south edge), and
@@ -128,8 +128,10 @@ configuration pins are ``cfg_load``, ``cfg_index[2:0]`` and
 ``make check-budgets`` times every port of every instance in the top against
 this table, in both modes, the late side at ss and the early side at ff, on
 sign-off's extraction of the final top. On the final top of run r17 it
-finds 13 of 708 ports over in func at ss and 32 of 704 in shift at ss, and
-none at ff. The worst slack of each group, in ns (negative is a miss):
+finds 13 of 708 ports over in func at ss and none at ff; in shift, with the
+budgets of run r18 (slot 26.0 and scan 28.0 ns), none at either corner
+(with the first ones, 21.0 and 24.0, 32 of 704 were over at ss). The worst
+slack of each group, in ns (negative is a miss):
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +180,10 @@ none at ff. The worst slack of each group, in ns (negative is a miss):
      - +0.829
    * - ``dig_valid``, ``dig_slot`` in
      - shift ss
-     - -2.177
-     - -1.407
-     - -3.473
-     - -3.872
+     - +2.823
+     - +3.593
+     - +1.527
+     - +1.128
    * - ``dig_valid``, ``dig_slot`` in
      - shift ff
      - +0.487
@@ -262,10 +264,10 @@ none at ff. The worst slack of each group, in ns (negative is a miss):
      - +0.236
    * - ``scan_in`` in
      - shift ss
-     - -1.857
-     - -0.562
-     - +2.230
-     - +2.706
+     - +2.143
+     - +3.438
+     - +6.230
+     - +6.706
    * - ``scan_in`` in
      - shift ff
      - +1.576
@@ -286,10 +288,10 @@ none at ff. The worst slack of each group, in ns (negative is a miss):
      - +0.275
    * - ``scan_out`` out
      - shift ss
-     - -1.924
-     - -2.306
-     - +1.443
-     - +2.706
+     - +2.076
+     - +1.694
+     - +5.443
+     - +6.706
    * - ``scan_out`` out
      - shift ff
      - +1.471
@@ -297,15 +299,11 @@ none at ff. The worst slack of each group, in ns (negative is a miss):
      - +0.663
      - +0.275
 
-The misses are ``dig_valid`` and ``dig_slot``, which run about 3 mm from the
-south centre to the outer partitions (up to 4.9 ns of buffered wire at ss),
-and the scan ports of the west pair, whose pins are on the east edge. The
-shift budgets of 21.0 and 24.0 ns assumed about 1 ns between the top's pins
-and the partitions; the partition's own sign-off in shift (run r12) has
-21.255 ns of setup slack at ss against those budgets, so a wider shift
-budget is the expected fix, but it has not been made or signed off at the
-partition. These are open in
-``signoff/pending``.
+The func misses are ``dig_valid`` of ``u_stripe3``, which runs about 3 mm
+from the south centre (4.9 ns of buffered wire at ss), and the func-mode
+scan ports of the west pair, whose pins are on the east edge; they are open
+in ``signoff/pending``. The partition's own sign-off in shift has 18.449 ns
+of setup slack at ss under the budgets of run r18.
 
 Clocks, supplies and open items
 -------------------------------

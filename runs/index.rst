@@ -173,5 +173,14 @@ an estimate.
      - 0
      - 294 (router), 219 KLayout m4.1, 4 LVS shorts, 6 antenna nets
      - 4665.32 x 932.96 um, 83.5% with the macros
+   * - r18
+     - pixel_stripe of r12, shift budgets of slot and scan widened
+     - full sign-off of the partition again, budget check of the r17 top
+     - -0.334 (func); +18.449 in shift
+     - -13.49
+     - +0.107
+     - 0
+     - 0
+     - 656.88 x 831.64 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -176,6 +176,6 @@ What follows
   final layout counts 294.
 * The five setup misses and the shift budget misses are the south centre's
   ``dig_valid`` and ``dig_slot`` routes to the outer partitions and the
-  west pair's scan ports: a wider shift budget, registered copies of
+  west pair's scan ports: a wider shift budget (made in run r18), registered copies of
   ``dig_valid`` and ``dig_slot`` nearer the outer pairs, or a tree that does
   not delay the top's registers 4.5 ns behind the partitions' clock pins.
