@@ -75,7 +75,7 @@ and the synthesized counts are judged against the estimates here.
 The figures above come from commit `296bad4` (the flow of run r17) and, for
 the partition, from the flow of run r12, which that commit leaves unchanged
 but for the antenna values of its abstract; the partition's sign-off was run
-again on commit `9da0000` with the wider shift budgets (run r18). No release has been made: a
+again on commit `12d2ef9` with the wider shift budgets (run r18). No release has been made: a
 release is the commit on which one `make signoff` from a clean checkout
 gives the figures here, and that run has not been made in this work, since
 the layouts above were built stage by stage and the design is not signed
