@@ -160,9 +160,10 @@ They take 2.0 ns at the slow corner on the synthesized partition, which leaves
      - top input delay 5.3, buffers in the south strip and up to 800 um along
        it 3.2
    * - ``dig_valid``, ``dig_slot[2:0]``
-     - 10.0 ns
+     - 10.0 ns (func), 26.0 ns (shift)
      - one pin set at the south centre feeds all four partitions' south
-       pins along the south strip, up to 2.3 mm, 4.7
+       pins along the south strip, up to 2.3 mm, 4.7; in shift the top pin's
+       20.0 and the route, up to 4.9 ns on the final top of run r17
    * - ``cfg_load``, ``cfg_index[2:0]``, ``cfg_value[15:0]``
      - 9.0 ns
      - register at the centre 0.6, up to 2.5 mm 3.0, fan-out to four
@@ -175,8 +176,10 @@ They take 2.0 ns at the slow corner on the synthesized partition, which leaves
      - up to 2.1 mm to the column mask register 2.5, its select and setup
        1.0, the rest kept for the top
    * - ``scan_*``
-     - 6.0 ns (func), 24.0 ns (shift)
-     - the shift budget's share of the core period in func
+     - 6.0 ns (func), 28.0 ns (shift)
+     - the shift budget's share of the core period in func; in shift the top
+       pin's 20.0 and the route from the east edge, up to 6.3 ns on the final
+       top of run r17 (the first budget, 24.0, allowed 1 ns of it)
 
 The budgets are in ``constraints/pixel_stripe_budget.tcl``, and the top is
 checked against the same table for each of the four instances.
