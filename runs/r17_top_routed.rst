@@ -30,22 +30,22 @@ Detailed routing
    [INFO GRT-0012] Found 150 antenna violations.        (r16: 188)
    [INFO GRT-0015] Inserted 441 diodes.
    [INFO DRT-0199]   Number of violations = 11665.     (first pass after the diodes)
-
-The first route's 294 violations all stand at the SRAMs' pin edges (156 on
-the write-port edges, 140 on the read-port edges, as in run r16); the 29 in
-the south strip are gone.
    [INFO DRT-0199]   Number of violations = 588.       (end of the route after the first round)
    [INFO ANT-0002] Found 24 net violations.
    [INFO GRT-0015] Inserted 63 diodes.
    [INFO DRT-0199]   Number of violations = 882.       (end of the route after the second round)
    [INFO ANT-0002] Found 6 net violations.
 
+The first route's 294 violations all stand at the SRAMs' pin edges (156 on
+the write-port edges, 140 on the read-port edges, as in run r16); the 29 in
+the south strip are gone.
+
 Each antenna round after routing moved the diodes' neighbours and left the
 router more violations at the SRAM edges than before it: 294, then 588,
 then 882, every one of them at an SRAM pin edge (468 on the write-port
 edges, 414 on the read-port edges). The antenna nets fell from 150 to 24 to
-6. The routing stage took 96 minutes on eight threads; the GDS followed
-(finish, 11 minutes).
+6. The detailed-routing stage took 80.5 minutes on eight threads and global
+routing 4.1 minutes; the GDS followed (finish, under 2 minutes).
 
 The flow's report on the final layout (its own parasitics estimate,
 ``6_report.json``):
