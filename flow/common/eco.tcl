@@ -158,7 +158,9 @@ set seconds [eco_step detailed_placement {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  log_cmd detailed_placement
+  # The flow's own reach (DETAIL_PLACEMENT_ARGS): with the default one the
+  # first trial on the top of run r17 stopped with DPL-0036 on a hold buffer.
+  log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
