@@ -182,5 +182,14 @@ an estimate.
      - 0
      - 0
      - 656.88 x 831.64 um
+   * - r19
+     - both levels from a clean checkout (make signoff, commit ef8055a)
+     - stopped at the top's floorplan (FLW-9105): partition built before the outline, 661.48 um wide
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - partition 661.48 x 850.88 um against the outline's 656.88 x 831.64
 
 Function runs are recorded in ``doc/verification.rst``.

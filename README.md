@@ -75,11 +75,16 @@ and the synthesized counts are judged against the estimates here.
 The figures above come from commit `296bad4` (the flow of run r17) and, for
 the partition, from the flow of run r12, which that commit leaves unchanged
 but for the antenna values of its abstract; the partition's sign-off was run
-again on commit `12d2ef9` with the wider shift budgets (run r18). No release has been made: a
-release is the commit on which one `make signoff` from a clean checkout
-gives the figures here, and that run has not been made in this work, since
-the layouts above were built stage by stage and the design is not signed
-off.
+again on commit `12d2ef9` with the wider shift budgets (run r18).
+
+No release has been made: a release is the commit on which one
+`make signoff` from a clean checkout gives the figures here. The first such
+attempt (run r19, commit `ef8055a`) stopped after 80 minutes at the top's
+floorplan, because from a clean checkout the partition was built before the
+top's outline existed, at its own size (661.48 um wide against the
+outline's 656.88). Commit `5e993d2` builds the outline first; a clean clone
+of it floorplans the partition at the outline's size, but the whole run,
+about four hours, has not been made on it.
 
 Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
