@@ -52,10 +52,20 @@ synthesis, outline, partition floorplan, which took the outline's size:
    Die 0 0 656.88 831.64, core 5.52 5.44 651.36 826.20
    PARTITION_WIDTH = 656.88   PARTITION_HEIGHT = 831.64   PARTITION_HIT_LOW = 694.92
 
+The same clone (commit ``ef8055a`` with this fix) then ran
+``make pixel_stripe-views``: its detailed routing passed through the same
+counts as run r12's, pass by pass (24,037, 14,291, 13,391, ... 0, then
+2,507 and 230 in the antenna rounds, down to 0), and its ``6_final.v``,
+its ``6_final.def`` (the header lines aside), its abstract and its three
+Liberty views are byte for byte those of run r12 (the diffusion table
+differs in its header line only). A clean build at this order therefore
+gives the partition of run r12, whose sign-off figures are those of run
+r18.
+
 What was not run
 ----------------
 
-The clean run on the fixed tree was taken to the partition's floorplan
+The clean run on the fixed tree was taken through the partition's views
 only. A whole ``make signoff`` takes about four hours on this machine (the
 attempt's partition to GDS and views took about 75 minutes; the top's
 placement, tree, routing and GDS took about two hours in run r17, and the

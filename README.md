@@ -83,8 +83,16 @@ attempt (run r19, commit `ef8055a`) stopped after 80 minutes at the top's
 floorplan, because from a clean checkout the partition was built before the
 top's outline existed, at its own size (661.48 um wide against the
 outline's 656.88). Commit `5e993d2` builds the outline first; a clean clone
-of it floorplans the partition at the outline's size, but the whole run,
-about four hours, has not been made on it.
+of it floorplans the partition at the outline's size and rebuilds the
+partition of run r12 byte for byte, but the whole run, about four hours,
+has not been made on it.
+
+Run r20 tried, on the top, the ECO stage on the routed database again,
+SRAMs moved so that a met4 track stands just outside each pin edge, and
+rows at the centre column's foot for the sample ports' input buffers; none
+of them is in the flow (setup -4.706 ns with the rows, since the sample
+nets then ran round the full strip; 369 violations at the pin edges after
+ten passes with the SRAMs moved).
 
 Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
