@@ -195,8 +195,8 @@ an estimate.
      - trig_top of r17 (scratch sessions), and from its floorplan with rows at the centre column's foot
      - 6_final without antenna rounds after routing; timing group of the sign-off command only
      - -4.706 (dig_slot[0] to u_stripe3; r17 -0.901)
-     - not read
-     - not read
+     - -10.86 (4 of 10,022 endpoints)
+     - +0.024
      - 0
      - 294 (router), all at the SRAM pin edges; SRAM shift trial 369 after ten passes
      - 4665.32 x 932.96 um

@@ -72,7 +72,8 @@ Four floorplans were tried, each from the floorplan on:
 
    .. code-block:: text
 
-      OPEN  slack   setup/func/ss_100C_1v60: -4.706 ns, dig_slot[0] to u_stripe3/dig_slot[0]; 4 of 10022 endpoints
+      OPEN  slack   setup/func/ss_100C_1v60: -4.706 ns, dig_slot[0] to u_stripe3/dig_slot[0]; 4 of 10022 endpoints miss, by 10.86 ns in all
+      figures: setup_slack_ns=-4.706 hold_slack_ns=0.024033 timed_endpoints=20526
       OPEN  electrical  slew at ss 500 pins (worst u_buffer3/u_ram/u_macro/addr1[6] 13.01 ns), capacitance 25 pins
       OPEN  clocks  port skew at ss 0.907 ns (r17 1.542); clock slew at tt 1628.6 ps on 11 pins
 
