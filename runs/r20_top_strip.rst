@@ -19,8 +19,8 @@ made or moved them:
    input388   buf_8   (1868, 3)    global placement put it at 2319; the centre column has no rows,
                                    so legalization (3_5) moved it 450 um west, into the pair channel
    place4410  buf_12  (2802, 6)    in the east pair channel's foot
-   wire6990   buf_16  (3399, 914)  made by the repair after global routing under SRAM u_buffer3,
-                                   where the strip has no rows, and legalized 900 um north
+   wire6990   buf_16  (3399, 914)  made by the repair after global routing (absent from 4_cts.odb),
+                                   over the strip under u_stripe2, and legalized 900 um north
    place4409  buf_4   (3582, 6)    net from wire6990: 2,196 um with 22 antenna diodes on it
    u_stripe3/dig_valid (4038, 9)
 
