@@ -109,6 +109,10 @@ export ANTENNA_ALLOW_CONGESTION = 1
 # routed database takes what is left.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# ROUTING
+# met4 tracks at the SRAM pin edges (detail_route_pre.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route_pre.tcl
+
 
 # SCAN
 # Chains 0 to 15 are inside the partitions.
