@@ -5,6 +5,12 @@ These notes are for the chip integration team. The block is ``trig_top``, a
 5:1 strip placed between the digitizer (south) and the readout blocks
 (north). Pin functions and protocols are in the interface note.
 
+The notes describe release 1.0 (commit ``8911c8c``). Its ``make signoff``
+from a clean checkout (run r21) rebuilt the layouts of runs r12 (partition)
+and r17 (top) unchanged, so figures quoted from those runs, and from run r18
+for the partition's shift budgets, are also the release's. The release is
+not signed off: see the open items below.
+
 Outline and edges
 -----------------
 
@@ -349,8 +355,11 @@ each level at ss, tt and ff, and the constraints folder (the mode files
 committed. The partition's LEF carries an antenna gate area of 0.06 um2 on
 each input and, on 67 of its 68 outputs, the diffusion area of the driver
 inside (``flow/common/antenna_diff.py``); the top's LEF gets the same
-treatment. It has not been run on the layouts of runs r12 and r17 in this
-work. The top's Liberty is written with the SDC's driving cell on its clock
+treatment. ``make handoff`` ran after the release run (run r21) in the same
+clean clone and wrote all 23 files: the top's LEF is 4665.32 x 932.96 um
+with 480 pins, an antenna gate area on each of its 379 inputs and a
+diffusion area on 79 of its 99 outputs, and met5 supply pins; the
+partition's LEF and Liberty views equal those of run r12. The top's Liberty is written with the SDC's driving cell on its clock
 pins, so its arcs carry that cell's delay. Figures that rest on the SRAM's
 typical-only Liberty are estimates: every path to or from an SRAM pin, the
 SRAMs' 109.2 mW of the top's 136.1 mW, and the IR drop that follows from

@@ -200,5 +200,23 @@ an estimate.
      - 0
      - 294 (router), all at the SRAM pin edges; SRAM shift trial 369 after ten passes
      - 4665.32 x 932.96 um
+   * - r21
+     - both levels from a clean checkout (make signoff, commit 8911c8c), release 1.0
+     - 6_final and full sign-off at both levels, the project's scripts, make handoff
+     - partition -0.334, top -0.901 (both as r18 and r17)
+     - partition -13.49, top -2.151
+     - partition +0.107, top +0.059
+     - 0
+     - 294 (router), 220 KLayout m4.1, 4 LVS shorts, 6 antenna nets
+     - 4665.32 x 932.96 um; partition 656.88 x 831.64 um
+   * - r22
+     - trig_top of r17 with met4 tracks changed at the SRAM pin edges (scratch routes); partition with its sample-control pins on the north edge
+     - ten passes of detailed routing from r17's global routes; the partition to 6_final, the top to global route
+     - partition -0.56 by the flow's estimate (r12 -0.20)
+     - partition -80.19 by the flow's estimate
+     - not read
+     - top with the moved pins 738
+     - 75 after eleven passes with a track 0.13 um inside each edge (r17 289)
+     - 4665.32 x 932.96 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -82,9 +82,9 @@ Passes 0 to 10 of the last one: 29,187, 17,627, 17,077, 4,181, 1,115, 382,
 240, 158, 129, 120, 75 (r17: 29,288, 17,664, 16,974, 4,386, 1,421, 763,
 507, 381, 366, 348, 289).
 
-A track 0.15 um inside the edge removes the NS Metal markers, but a via3
-there puts its met3 pad (0.38 um wide across the edge in the router's
-default via) 0.28 um from the met3 obstruction, and wires run into the pin
+A track 0.15 um inside the edge removes the NS Metal markers, but by the
+via's geometry a via3 there would put its met3 pad (0.38 um wide across the
+edge in the router's default via) 0.28 um from the met3 obstruction, and wires run into the pin
 to it end 0.32 um from the met4 obstruction, so the count stays where it
 was. At 0.13 um the via3 onto the pin keeps 0.30 um from the met3
 obstruction: no met3 marker is left, and the 64 at the edges are met4 wires

@@ -18,7 +18,14 @@ between the SRAM pairs. It is made by `make trig_top-layout-image`
 `doc/pixel_stripe_layout.png` shows the routed partition of run r12, made by
 `make pixel_stripe-layout-image` from the flow's own picture.
 
-**The design is not signed off.** At closure the buses that crossed the
+**Release 1.0 is commit `8911c8c`, and it is not signed off.** One
+`make signoff` from a clean checkout of that commit (run r21, 4 hours) gave
+`SIGNOFF OPEN` at both levels: every failed item is a listed open item, none
+is fixed. It rebuilt the layouts of runs r12 and r17 unchanged (same netlists
+and DEFs), so the figures below are the release's. `make handoff` built
+every view from that run.
+
+At closure the buses that crossed the
 top's busiest cuts were narrowed in the RTL (run r11) and the outline was
 sized from the nets across each cut: the die fell from 5.23 to 4.35 mm2 and
 the top's start density rose from 10.8% to 21.0%. The partition was built
@@ -29,16 +36,18 @@ fails as well: global routing ends with no overflow, hold is met, IR
 drop, LVS of the partitions' edge, equivalence and gate-level simulation
 pass, and setup misses by 0.901 ns on five paths from the south centre's
 `dig_valid` and `dig_slot` pins to the east pair. Its 294 router violations,
-219 DRC markers and 4 LVS shorts all stand at the rotated SRAMs' met4 pin
+220 DRC markers and 4 LVS shorts all stand at the rotated SRAMs' met4 pin
 edges, which four router settings have not cleared. Every miss is listed
 with its figure, cause and attempts in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the partition (r12, and r18 with the
-wider shift budgets) and the top (r17, commit `296bad4` of the flow, with
-the project's own scripts on the same layout), the placement report and flow logs of the top (r11, r16) and
-the testbench, on the RTL of run r11.
+Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
+a clean checkout), which rebuilt the layouts of the partition's run r12 and
+the top's run r17 unchanged and gave the same sign-off figures as the
+partition's run r18 and the top's run r17; the columns name the run that
+first gave each figure. Placement and flow-log figures of the top come from
+runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -54,7 +63,7 @@ the testbench, on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 294 router violations, 219 KLayout m4.1 markers and 4 LVS shorts, all at SRAM pin edges (open) | r12, r17 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 294 router violations, 220 KLayout m4.1 markers and 4 LVS shorts, all at SRAM pin edges (open) | r12, r17, r21 |
 | antennas | clean | partition clean; top 6 nets (open) | r12, r17 |
 | slew and capacitance | within the cells' limits | partition 4 slew and 1 capacitance pin; top 292 slew and 23 capacitance pins at ss (open) | r12, r17 |
 | clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.480 ns; top 1.542 ns at ss (open) | r12, r17 |
@@ -70,22 +79,25 @@ counts (30,000 a partition, 32,000 for the top) are a loose ceiling at twice
 the estimates, since synthesis settings alone move a count by about half,
 and the synthesized counts are judged against the estimates here.
 
-## Closed and open
+## Release 1.0, closed and open
 
-The figures above come from commit `296bad4` (the flow of run r17) and, for
-the partition, from the flow of run r12, which that commit leaves unchanged
-but for the antenna values of its abstract; the partition's sign-off was run
-again on commit `12d2ef9` with the wider shift budgets (run r18).
+Release 1.0 is commit `8911c8c` (tag `v1.0`): `make signoff` from a clean
+checkout of it (run r21, `runs/r21_release.rst`) gave the figures above,
+`SIGNOFF OPEN` at both levels (partition 25 passed, top 21 passed), and
+`make handoff` then built every view. The first attempt at such a run
+(run r19, commit `ef8055a`) had stopped at the top's floorplan, since the
+partition was built before the top's outline existed; commit `5e993d2`
+fixed the order.
 
-No release has been made: a release is the commit on which one
-`make signoff` from a clean checkout gives the figures here. The first such
-attempt (run r19, commit `ef8055a`) stopped after 80 minutes at the top's
-floorplan, because from a clean checkout the partition was built before the
-top's outline existed, at its own size (661.48 um wide against the
-outline's 656.88). Commit `5e993d2` builds the outline first; a clean clone
-of it floorplans the partition at the outline's size and rebuilds the
-partition of run r12 byte for byte, but the whole run, about four hours,
-has not been made on it.
+After the release, commit `aec75b1` puts one met4 track 0.13 um inside each
+SRAM pin edge before detailed routing (`flow/trig_top/detail_route_pre.tcl`).
+Routed from r17's global routes it left 75 router violations after eleven
+passes where the kit's tracks left 289 (run r22). It is in the flow on
+`main` but not in release 1.0, and no full flow run or sign-off run has
+been made with it, so none of the figures above includes it. Run r22 also
+records the partition's sample-control pins moved to its north edge
+(partition 0.36 ns worse by the flow's estimate, top global route 738
+overflow; not in the flow).
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
@@ -103,7 +115,7 @@ netlists (run r17).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 setup at ss (partition -0.334 ns, top -0.901 ns, flat -1.079 ns); the top's
-routing at the SRAMs' pin edges (294 router violations, 219 m4.1 markers,
+routing at the SRAMs' pin edges (294 router violations, 220 m4.1 markers,
 4 LVS shorts); 6 antenna nets; slew and capacitance at both levels; clock
 skew and port skew at both levels; the partition port budgets in func at
 ss; the die-area goal and the top's start density, which the row of SRAMs
