@@ -91,5 +91,29 @@ obstruction: no met3 marker is left, and the 64 at the edges are met4 wires
 run into the pins to that point (ending 0.28 um inside, 0.34 um from the
 met4 obstruction). This one is now in the flow
 (``flow/trig_top/detail_route_pre.tcl``, before detailed routing only, so
-global routing keeps the kit's tracks); it has not yet been taken through a
-whole flow run, the antenna rounds or KLayout's DRC.
+global routing keeps the kit's tracks).
+
+The same route continued from its eleven passes in a scratch session went
+down to 30 and, after 36 more passes, stood at 82 when it was stopped; it never went below 30.
+
+The flow's own route stage with the hook (commit ``aec75b1``), on the
+release run's global routes (``5_1_grt.odb`` of run r21, which is r17's),
+eight threads:
+
+.. code-block:: text
+
+   passes 0 to 16     29,187 ... 75, 64, 64, 62, 62, 62, 62 (passes 0 to 10 as on four threads)
+   passes 17 to 59    132, 168, 164, 186, 182, 198, 218, 216 ... 214 at the end
+                      (r17 with the kit's tracks: 294 at the end)
+   by kind, at the end   met4 spacing 208, met4 short 6, all at the SRAM pin edges;
+                         no NS Metal and no met3 marker (r17: 160 spacing, 110 NS Metal, 24 short)
+   antenna round 1    159 antenna violations, 465 diodes inserted, routed again: 427 at its end
+                      (r17: 150, 441 diodes, 588)
+   antenna round 2    36 antenna violations, 91 diodes inserted (r17: 24, 63); its route was
+                      stopped at its first pass (4,437) to end the session
+
+The router's later passes raise the count from 62 to 214 (why was not read),
+so the flow's route ends 80 below r17's, and the first antenna round after
+routing adds 213 violations, against 294 in r17 (where they were not
+classified here). The layout was not finished or signed off in this
+session, so KLayout's DRC and LVS have not been run with the new tracks.
