@@ -92,9 +92,11 @@ fixed the order.
 After the release, commit `aec75b1` puts one met4 track 0.13 um inside each
 SRAM pin edge before detailed routing (`flow/trig_top/detail_route_pre.tcl`).
 Routed from r17's global routes it left 75 router violations after eleven
-passes where the kit's tracks left 289 (run r22). It is in the flow on
-`main` but not in release 1.0, and no full flow run or sign-off run has
-been made with it, so none of the figures above includes it. Run r22 also
+passes where the kit's tracks left 289, and the flow's whole route with it
+ends at 214 where r17's ended at 294, all met4 spacing and shorts at the
+pin edges (run r22). It is in the flow on `main` but not in release 1.0;
+that layout was not finished, and no KLayout or sign-off run has been made
+with it, so none of the figures above includes it. Run r22 also
 records the partition's sample-control pins moved to its north edge
 (partition 0.36 ns worse by the flow's estimate, top global route 738
 overflow; not in the flow).
