@@ -9,8 +9,14 @@
 #           along it to the pin 3.2; the partition's input register sits at
 #           its pins and needs under 1 ns of the rest
 # slot      dig_valid and dig_slot feed all four partitions from one pin set at
-#           the south centre, up to 2.3 mm along the south strip, 3.4 more;
-#           both are registered at the partition's pins
+#           the south centre, up to 3 mm along the south strip; both are
+#           registered inside the partition, about 650 um from its pins. At
+#           10.0 the routed top of run r17 took 10.17 to u_stripe3 (4.9 ns
+#           of buffered wire) while the partition's own path took 1.1 ns to
+#           the register with 0.6 ns to spare, so 1.0 ns moved to the top:
+#           at 11.0 the partition's flow drives the path with a buf_6, its
+#           data reach the register 0.31 ns sooner at ss and the register's
+#           setup time is 0.17 ns shorter (run r24)
 # cfg       register at the top's centre 0.6, up to 2.5 mm 3.0, fan-out to four
 #           partitions 0.6, and margin; the index decode and load mux inside
 #           the partition take about 2 ns of the rest
@@ -35,7 +41,7 @@ set stripe_period(func)  13.333
 set stripe_period(shift) 50.0
 
 set stripe_budget(func,dig)    {0.0 8.5}
-set stripe_budget(func,slot)   {0.0 10.0}
+set stripe_budget(func,slot)   {0.0 11.0}
 set stripe_budget(func,cfg)    {0.0 9.0}
 set stripe_budget(func,reset)  {0.0 6.0}
 set stripe_budget(func,hit)    {0.0 6.0}

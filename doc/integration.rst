@@ -109,7 +109,7 @@ these budgets outside the partition (``constraints/pixel_stripe_budget.tcl``):
      - 0.0 / 8.5
      - 0.0 / 21.0
    * - ``dig_valid``, ``dig_slot[2:0]``
-     - 0.0 / 10.0
+     - 0.0 / 11.0 (10.0 in release 1.0; run r24)
      - 0.0 / 26.0
    * - ``cfg_*`` inputs (registered at the pins)
      - 0.0 / 9.0

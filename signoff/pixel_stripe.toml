@@ -20,13 +20,13 @@ driver = "sky130_fd_sc_hd__buf_2"
 [[timing.port]]
 name = "dig_valid"
 modes = ["func"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 11.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
 name = "dig_slot*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 11.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]

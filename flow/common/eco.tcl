@@ -70,6 +70,15 @@ proc extract_wires {} {
   }
 }
 
+# With ECO_GLOBAL_ROUTE set to 1 the global routes are made again from the
+# routed netlist first, rather than taken as the flow stored them before its
+# antenna rounds after detailed routing (trial v1 of run r24).
+if {[env_var_equals ECO_GLOBAL_ROUTE 1]} {
+  set seconds [expr {$seconds + [eco_step global_route_again {
+    log_cmd global_route -allow_congestion
+  }]}]
+}
+
 set spef_read [env_var_exists_and_non_empty ECO_SPEF]
 if {$spef_read} {
   foreach {corner file} $::env(ECO_SPEF) {
@@ -135,7 +144,12 @@ set seconds [eco_step repair_design {
 }]
 eco_figures repair_design $seconds
 
-set seconds [eco_step repair_setup { repair_timing_helper -setup }]
+# ECO_SETUP_ARGS adds options to the setup repair. On the routed partition
+# (run r24) its rebuffering and its buffer removal each stopped the round
+# with RSZ-0074 (a net's global route reached fewer pins than the net has),
+# so the partition's rounds ran with -skip_buffering -skip_gate_cloning
+# -skip_buffer_removal.
+set seconds [eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }]
 eco_figures repair_setup $seconds
 
 set seconds [eco_step repair_hold { repair_timing_helper -hold }]
