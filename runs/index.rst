@@ -218,5 +218,23 @@ an estimate.
      - top with the moved pins 738
      - 75 after eleven passes with a track 0.13 um inside each edge (r17 289)
      - 4665.32 x 932.96 um
+   * - r23
+     - both levels from a clean checkout (make signoff, commit a30583f, the SRAM pin-edge tracks)
+     - 6_final and full sign-off at both levels, the project's scripts
+     - partition -0.334 (as r21), top -0.775
+     - partition -13.49, top -1.577
+     - partition +0.107, top +0.078 (tt), +0.090 (ff)
+     - 0
+     - KLayout DRC clean; 212 (router), 4 LVS shorts, 17 antenna nets
+     - 4665.32 x 932.96 um; partition 656.88 x 831.64 um
+   * - r24
+     - pixel_stripe of r12: repair rounds on the routed database, a balance of the gated clock branches, the slot budget at 11.0 ns
+     - the rounds and the budget to 6_final with sign-off's layout and timing groups; the balance to global route
+     - rounds -0.153 to -0.339 after their routes; balance -0.508 at global route (r12 -0.369); budget -0.416
+     - rounds -4.01 (v1); balance -81.0 at global route; budget -18.87
+     - rounds +0.140; budget +0.124
+     - 0
+     - rounds 903 m3.6 (min-area patches lost); budget 0 (router, KLayout, LVS)
+     - 656.88 x 831.64 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -15,16 +15,16 @@ pixel_stripe,timed_endpoints,27246
 pixel_stripe,wire_length_um,1.31421e+06
 trig_top,bench_frame_cycles,8
 trig_top,bench_trigger_latency_cycles,10
-trig_top,cell_area_um2,272864
+trig_top,cell_area_um2,272994
 trig_top,core_area_um2,4.32206e+06
 trig_top,die_area_um2,4.35256e+06
 trig_top,excepted_endpoints,698
 trig_top,exceptions,12
-trig_top,hold_slack_ns,0.059111
+trig_top,hold_slack_ns,0.078131
 trig_top,max_delays_ns,13.333
 trig_top,period_ns,13.333
-trig_top,power_mw,136.105
-trig_top,setup_slack_ns,-0.901485
+trig_top,power_mw,136.11
+trig_top,setup_slack_ns,-0.775021
 trig_top,synth_cells,14592
 trig_top,timed_endpoints,20517
-trig_top,wire_length_um,1.72757e+06
+trig_top,wire_length_um,1.73009e+06

@@ -40,19 +40,30 @@ pass, and setup misses by 0.901 ns on five paths from the south centre's
 edges, which four router settings have not cleared. Every miss is listed
 with its figure, cause and attempts in `signoff/pending`.
 
+After the release, `main` routes the top with one met4 track 0.13 um inside
+each SRAM pin edge. A second `make signoff` from a clean checkout (run r23,
+commit `a30583f`) took it through the whole flow: KLayout's DRC of the top
+is now clean (220 m4.1 markers before), router violations fell from 294 to
+212, setup at ss from -0.901 to -0.775 ns, while the 4 LVS shorts remain
+(now the SRAMs' unconnected `dout0[3]` pins) and antenna nets rose from 6
+to 17. The partition's slot budget was then raised from 10.0 to 11.0 ns
+(run r24), which no full run has used yet.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
 a clean checkout), which rebuilt the layouts of the partition's run r12 and
 the top's run r17 unchanged and gave the same sign-off figures as the
-partition's run r18 and the top's run r17; the columns name the run that
-first gave each figure. Placement and flow-log figures of the top come from
+partition's run r18 and the top's run r17, and, where the top's layout
+changed after the release, from run r23 (`make signoff` from a clean
+checkout of commit `a30583f`, the same partition); the columns name the run
+that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top WNS -0.901 ns (5 of 10,013 endpoints, TNS -2.151 ns) | r12, r17 |
-| hold at ff, 0.05 ns | met | partition +0.107 ns; top +0.068 ns at ff, +0.059 ns at tt | r12, r17 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top WNS -0.775 ns (5 of 10,013 endpoints, TNS -1.577 ns; release -0.901) | r12, r23 |
+| hold at ff, 0.05 ns | met | partition +0.107 ns; top +0.090 ns at ff, +0.078 ns at tt | r12, r23 |
 | flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -1.079 ns (276 endpoints, worst dig_slot[0] to u_stripe2); func at ff +3.577 ns setup, +0.068 ns hold; shift +6.383 ns at ss and +11.292 ns at ff, hold +0.068 ns at ff: pass | r17 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
@@ -63,10 +74,10 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 294 router violations, 220 KLayout m4.1 markers and 4 LVS shorts, all at SRAM pin edges (open) | r12, r17, r21 |
-| antennas | clean | partition clean; top 6 nets (open) | r12, r17 |
-| slew and capacitance | within the cells' limits | partition 4 slew and 1 capacitance pin; top 292 slew and 23 capacitance pins at ss (open) | r12, r17 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.480 ns; top 1.542 ns at ss (open) | r12, r17 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top KLayout DRC clean, 212 router violations (207 met4 spacing, 5 met4 shorts) and 4 LVS shorts, all at SRAM pin edges (open; release 294, 220 m4.1 markers, 4 shorts) | r12, r23 |
+| antennas | clean | partition clean; top 17 nets (open; release 6) | r12, r23 |
+| slew and capacitance | within the cells' limits | partition 4 slew and 1 capacitance pin; top 293 slew and 24 capacitance pins at ss (open) | r12, r23 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.480 ns; top 1.521 ns at ss (open) | r12, r23 |
 | partition port budgets, all four instances | one budget per port | func: 13 of 708 over at ss, none at ff (open); shift: none over at either corner with the budgets of run r18 | r17, r18 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
 | IR drop | 3% static, 1.5% a level | partition passes; top 0.997% (17.9 mV) | r12, r17 |
@@ -92,14 +103,33 @@ fixed the order.
 After the release, commit `aec75b1` puts one met4 track 0.13 um inside each
 SRAM pin edge before detailed routing (`flow/trig_top/detail_route_pre.tcl`).
 Routed from r17's global routes it left 75 router violations after eleven
-passes where the kit's tracks left 289, and the flow's whole route with it
-ends at 214 where r17's ended at 294, all met4 spacing and shorts at the
-pin edges (run r22). It is in the flow on `main` but not in release 1.0;
-that layout was not finished, and no KLayout or sign-off run has been made
-with it, so none of the figures above includes it. Run r22 also
-records the partition's sample-control pins moved to its north edge
-(partition 0.36 ns worse by the flow's estimate, top global route 738
-overflow; not in the flow).
+passes where the kit's tracks left 289 (run r22). `make signoff` from a clean
+checkout of commit `a30583f` (run r23, `runs/r23_clean_tracks.rst`) took it
+through the whole flow on the same partition: the top's KLayout DRC is
+clean, the router ends at 212 violations (207 met4 spacing and 5 shorts, all
+at the pin edges, where its count stood at 62 after 16 passes), setup at ss
+is -0.775 ns on the same five sample-port paths, hold +0.078 ns at tt, and
+antenna nets rose to 17 after the two antenna rounds. `SIGNOFF OPEN` at the
+partition (25 passed); the top's verdict was `SIGNOFF FAIL` only because its
+pending row for DRC, now passing, was still listed and because its record
+check met a power figure written by a sign-off run started beside it (both
+are corrected on `main`, see the record). Run r22 also records the
+partition's sample-control pins moved to its north edge (partition 0.36 ns
+worse by the flow's estimate, top global route 738 overflow; not in the
+flow).
+
+Run r24 (`runs/r24_partition_trials.rst`) tried three things on the
+partition. A repair round on its routed database (the scripted ECO stage)
+reached -0.153 ns where r12 has -0.334, but its router starts over and
+writes none of the 4,373 min-area patches of the flow's route, which leaves
+903 m3.6 markers; it is not in the flow. Chains of clock buffers ahead of
+the early gated branches narrowed the tree's spread from 0.99 to 0.36 ns but
+lost setup at global route (-0.508 against -0.369 ns); not in the flow. The
+slot budget of `dig_valid` and `dig_slot` was raised from 10.0 to 11.0 ns,
+so that the partition drives its side of the top's 3 mm sample routes
+harder: its path to the register is 0.49 ns shorter, and its own worst setup
+is -0.416 ns on the same family of paths as r12's. That budget is in the
+flow on `main`; no full run has used it yet.
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
@@ -111,14 +141,14 @@ ten passes with the SRAMs moved).
 Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
 with no overflow, IR drop, power, the partition's DRC, LVS and antennas, the
-top's LVS at the partitions' edge, flat timing in shift and in func at ff,
-the partition port budgets in shift (run r18), and scan shift on the final
-netlists (run r17).
+top's KLayout DRC (run r23), the top's LVS at the partitions' edge, flat
+timing in shift and in func at ff, the partition port budgets in shift (run
+r18), and scan shift on the final netlists (run r17).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-setup at ss (partition -0.334 ns, top -0.901 ns, flat -1.079 ns); the top's
-routing at the SRAMs' pin edges (294 router violations, 220 m4.1 markers,
-4 LVS shorts); 6 antenna nets; slew and capacitance at both levels; clock
+setup at ss (partition -0.334 ns, top -0.775 ns, flat -1.079 ns in release
+1.0); the top's routing at the SRAMs' pin edges (212 router violations and
+4 LVS shorts); 17 antenna nets; slew and capacitance at both levels; clock
 skew and port skew at both levels; the partition port budgets in func at
 ss; the die-area goal and the top's start density, which the row of SRAMs
 sets.
