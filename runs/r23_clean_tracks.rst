@@ -16,7 +16,7 @@ figures were in before the session's end.
    01:55  partition routed, finished and its three views written (as run r21)
    02:11  top placed, clock tree, global route (0 overflow)
    04:54  top routed (64 passes and two antenna rounds), filled and streamed
-   04:55  sign-off command at both levels; the project's scripts after them
+   04:55  sign-off command at both levels; the project's scripts after them, to 06:00
 
 Repeat of the earlier runs
 --------------------------
@@ -98,10 +98,21 @@ The project's scripts
 .. code-block:: text
 
    four-state run           PASS (no unknown control output after reset, 24 triggers, 506 readout words)
-   scan shift               pixel_stripe PASS (4 chains)
+   scan shift               PASS, pixel_stripe 4 chains, trig_top 21 chains
+   partition port budgets   func ss: 13 ports over (u_stripe1/scan_out[0] -1.298 ns worst,
+                            u_stripe3/dig_valid -0.069); func ff, shift ss and ff: PASS
+   flat timing              func ss FAIL: setup -0.869 ns (dig_valid to u_stripe3/u_input/valid;
+                            dig_slot[0] to u_stripe2 -0.819), TNS -27.916 ns, 278 endpoints; hold +0.410
+                            func ff PASS: setup +3.579, hold +0.090
+                            shift ss PASS: setup +6.356; shift ff PASS: setup +11.284, hold +0.090
+   clock report             FAIL: partition core_clk skew 0.980 ns at ss, 0.397 at ff (as r21);
+                            top core_clk skew 2.711 ns at ss, 1.216 at ff; port_clk 0.008
+   utilization              partition 49.7% at the start against 48.0 (PASS), 67.7% at the end;
+                            top 21.0% of its free area against 44.0 (FAIL), 29.3% at the end
 
-The top's scan shift, the partition port budgets, flat timing, the clock
-report and utilization were still running when this part was written.
+``make signoff`` ended at 06:00 UTC with make's error status (its scripts'
+failures above and the top's sign-off verdict), after 5 h 30 min with the
+trials of run r24 and a second top sign-off run beside it.
 
 What the run shows
 ------------------

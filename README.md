@@ -64,7 +64,7 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top WNS -0.775 ns (5 of 10,013 endpoints, TNS -1.577 ns; release -0.901) | r12, r23 |
 | hold at ff, 0.05 ns | met | partition +0.107 ns; top +0.090 ns at ff, +0.078 ns at tt | r12, r23 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -1.079 ns (276 endpoints, worst dig_slot[0] to u_stripe2); func at ff +3.577 ns setup, +0.068 ns hold; shift +6.383 ns at ss and +11.292 ns at ff, hold +0.068 ns at ff: pass | r17 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -0.869 ns (278 endpoints, worst dig_valid to u_stripe3; release -1.079); func at ff +3.579 ns setup, +0.090 ns hold; shift +6.356 ns at ss and +11.284 ns at ff, hold +0.090 ns at ff: pass | r23 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -146,12 +146,11 @@ timing in shift and in func at ff, the partition port budgets in shift (run
 r18), and scan shift on the final netlists (run r17).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-setup at ss (partition -0.334 ns, top -0.775 ns, flat -1.079 ns in release
-1.0); the top's routing at the SRAMs' pin edges (212 router violations and
-4 LVS shorts); 17 antenna nets; slew and capacitance at both levels; clock
-skew and port skew at both levels; the partition port budgets in func at
-ss; the die-area goal and the top's start density, which the row of SRAMs
-sets.
+setup at ss (partition -0.334 ns, top -0.775 ns, flat -0.869 ns); the top's
+routing at the SRAMs' pin edges (212 router violations and 4 LVS shorts);
+17 antenna nets; slew and capacitance at both levels; clock skew and port
+skew at both levels; the partition port budgets in func at ss; the
+die-area goal and the top's start density, which the row of SRAMs sets.
 
 ## Use
 
