@@ -49,6 +49,7 @@ step top-early signoff_step "$out/top-early" signoff/trig_top.toml \
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check-floorplan-ci
+step sram-lef make sram-lef-selftest
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
