@@ -2,6 +2,12 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build
 
+# SOURCE DATES
+# A stage is redone when an input's content changes, not its date: each make
+# run first gives unchanged source files the dates that the build folder's
+# manifest holds for them (scripts/source_dates.py).
+SOURCE_DATES := $(shell python3 $(ROOT)/scripts/source_dates.py $(ROOT) $(BUILD))
+
 .PHONY: all
 all: trig_top-place
 

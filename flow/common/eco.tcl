@@ -57,16 +57,28 @@ set seconds [eco_step load {
 # file), and without those parasitics are estimated from global routing.
 # Nets that a repair changes keep their old parasitics, or none, until the
 # next extraction after detailed routing.
+#
+# Extraction runs in a session of its own on a copy of the database:
+# extract_parasitics re-encodes the wires of the database that it reads and
+# drops the router's patches (a routed partition of run r26 had 4,405 before
+# and none after), and without them KLayout's DRC found 903 met3 areas under
+# the minimum (run r24).
+set ::eco_dir [file dirname [file normalize [info script]]]
 proc extract_wires {} {
   if {![env_var_exists_and_non_empty ECO_RCX_RULES]} {
     log_cmd estimate_parasitics -global_routing
     return
   }
+  set copy $::env(RESULTS_DIR)/eco_extract.odb
+  write_db $copy
+  set ::env(EXTRACT_ODB) $copy
+  set ::env(EXTRACT_RULES) $::env(ECO_RCX_RULES)
+  set ::env(EXTRACT_DIR) $::env(RESULTS_DIR)
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join $::eco_dir extract.tcl] >@ stdout 2>@ stderr
+  file delete $copy
   foreach {corner rules} $::env(ECO_RCX_RULES) {
-    define_process_corner -ext_model_index 0 X
-    log_cmd extract_parasitics -ext_model_file $rules
-    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
 }
 

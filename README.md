@@ -180,8 +180,12 @@ ImageMagick's `convert` for the partition's picture.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
 
 `build/` is a link to a folder outside the checkout, made by hand; CI makes a
-plain folder. Make follows file dates, so a fresh checkout reruns every stage
-even where its inputs' contents are unchanged.
+plain folder. Make follows file dates; each make run first gives every
+tracked file whose content is unchanged since the last run the date that the
+build folder's manifest holds for it (`scripts/source_dates.py`), so that a
+fresh checkout on a kept build folder redoes only the stages whose inputs'
+contents changed. A new build folder has no manifest, and everything is
+built.
 
 ## Documents
 
