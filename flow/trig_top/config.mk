@@ -109,16 +109,6 @@ export ANTENNA_ALLOW_CONGESTION = 1
 # routed database takes what is left.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# ELECTRICAL MARGINS
-# On the routed top of run r23 sign-off found 293 pins over the slew limit and
-# 24 over the capacitance limit at ss, 190 of them antenna diodes and most of
-# the rest SRAM address, mask and data pins, on nets that the repairs before
-# detailed routing had left near the limits and that the antenna rounds after
-# it then loaded further (worst: a hold buffer driving 590 fF into an SRAM
-# address pin). The repairs aim at half of each limit.
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 50
-
 # ROUTING
 # met4 tracks at the SRAM pin edges (detail_route_pre.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route_pre.tcl
