@@ -236,5 +236,23 @@ an estimate.
      - 0
      - rounds 903 m3.6 (min-area patches lost); budget 0 (router, KLayout, LVS)
      - 656.88 x 831.64 um
+   * - r25
+     - both levels from a clean clone (commit 1c0c3f1: slot budget 11.0 ns, SRAM pin-row design-rule width, top margins of 50%); the top again from its floorplan after the margins' revert
+     - partition 6_final and full sign-off; the top's first global route stopped (GRT-0232), then the top again (figures in the record)
+     - partition -0.547
+     - partition -40.21
+     - partition +0.078
+     - partition 0; top 114 with the margins, 0 without
+     - partition 0 (router, KLayout, LVS)
+     - 4665.32 x 932.96 um; partition 656.88 x 831.64 um
+   * - r26
+     - ECO round on the partition (r12's layout twice, r25's once) and on r23's top; the SRAM abstract's pin rows on r23's top
+     - partition rounds to 6_final with sign-off's layout, timing and decks groups (first round); the top's round to its incremental global route (GRT-0232)
+     - partition rounds -0.156, -0.216, -0.496 after their routes; top -0.093 by the estimate before routing
+     - partition -4.08 (first round)
+     - partition +0.141, +0.142, +0.082
+     - 0
+     - partition first round 0 (router, KLayout, LVS); r23's top by the router's check 207 met4 spacing to 0 with the new abstract
+     - 656.88 x 831.64 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -79,13 +79,50 @@ too good) and a slew margin of 20%:
    antenna round 1      -0.216       +0.142      0     0     0       1     (394 s)
    antenna round 2      -0.216       +0.142      0     0     0       0     (330 s)
 
+One round with the first round's settings on run r25's partition (slot
+budget 11.0 ns), with sign-off's extraction of it, the same day:
+
+.. code-block:: text
+
+   step                 slow setup   fast hold   slew  cap   router  antenna nets
+   start                -0.547       +0.078      16    1     -       -
+   repairs (estimate)   +0.003       +0.081      0     0     -       -     (240 cells changed)
+   detailed route       -0.502       +0.082      2     1     0       1     (577 s)
+   antenna round 1      -0.496       +0.082      2     1     0       0     (337 s)
+
 The second round ends 0.06 ns worse than it began: the router, starting from
 global routes made again for every net, moves the worst paths by more than
-the repair gains. With run r24's trials, two of five rounds improved the
-worst setup (v1 here and there) and three did not (r24's v2 and v4, and this
-second round), so the round is not part of the partition's flow; its report
-and GDS steps and sign-off were not run on the second round. The partition's
+the repair gains. Of six rounds (three in run r24, three here), the same
+settings on r12's layout gained 0.18 ns twice (r24's v1 and the first round
+here), r24's v2 0.03 ns, r24's v4 nothing, the round on r25's partition
+0.05 ns, and the second round here lost 0.06 ns; so the round is not part of
+the partition's flow. The flow's report and GDS steps and sign-off were run
+on the first round alone. The partition's
 setup misses are set by the slot path itself (below, and the README).
+
+The round on the routed top
+---------------------------
+
+The changed ``eco.tcl`` on run r23's routed top (``6_final.odb`` with
+sign-off's extraction of it), with the SRAM's band at 0.3 um set in the
+session, the stored global routes, a slew and capacitance margin of 50% and
+two antenna rounds, six threads:
+
+.. code-block:: text
+
+   step                 slow setup   slow hold   fast hold   slew  cap   router  antenna nets
+   start                -0.822       +0.410      +0.090      293   24    15      17
+   repair_design        -0.403       -0.827      -0.370      56    1     -       -
+   repair_setup         -0.093       -0.827      -0.370      56    1     -       -
+   repair_hold          -0.093       +0.556      +0.150      56    1     -       -
+   legalization: 1,546 cells new, resized or moved; wires removed from 3,333 nets
+   incremental global route    stopped after 33 minutes with GRT-0232 (congestion too high)
+
+Before routing, the repairs take the top's slew pins from 293 to 56 and
+its capacitance pins from 24 to 1 by the estimate, and setup from -0.82 to
+-0.09 ns. The incremental global route, which allows no overflow, then
+stops, as the flow's own did in run r25 when more buffers stood in the SRAM
+pair channels; no layout was written.
 
 What sets the partition's setup misses
 --------------------------------------
@@ -102,6 +139,13 @@ driving 46 fF, 1.16 ns; an or4_1, 1.43 ns) and the running sum's adder and
 compare. Its launch register sits on the free-running branch of the tree,
 behind six delay buffers (4.36 ns), and the capture register on a gated
 branch (3.59 ns), so 0.77 ns of the cycle goes to the tree.
+
+In run r25's partition (same budget, the clean run) the worst path starts
+at the registered ``dig_valid`` (-0.547 ns, 49 endpoints), then ``slot[1]``
+(-0.405, 92), ``visit_slot[1]`` (-0.274, 79), ``visit_slot[0]`` (-0.198, 30),
+``slot[2]`` (-0.129, 19), and 10 endpoints from the ``cfg_index[1]`` pin
+(-0.076); the input registers' paths from the pins have 0.006 to 0.21 ns to
+spare there.
 
 Moving the six registers' clock earlier does not serve: the slot registers'
 own inputs, from the ``dig_slot`` pins on the 11.0 ns budget, have 0.044 ns

@@ -56,14 +56,17 @@ a clean checkout), which rebuilt the layouts of the partition's run r12 and
 the top's run r17 unchanged and gave the same sign-off figures as the
 partition's run r18 and the top's run r17, and, where the top's layout
 changed after the release, from run r23 (`make signoff` from a clean
-checkout of commit `a30583f`, the same partition); the columns name the run
-that first gave each figure. Placement and flow-log figures of the top come from
+checkout of commit `a30583f`, the same partition), and for the partition
+from run r25 (a clean clone of commit `1c0c3f1`, with the slot budget of
+11.0 ns, whose partition is the one on `main`; the top of r25 is in
+`runs/r25_sram_abstract.rst`); the columns name the run that first gave each
+figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.334 ns (139 endpoints, TNS -13.49 ns); top WNS -0.775 ns (5 of 10,013 endpoints, TNS -1.577 ns; release -0.901) | r12, r23 |
-| hold at ff, 0.05 ns | met | partition +0.107 ns; top +0.090 ns at ff, +0.078 ns at tt | r12, r23 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.547 ns (279 endpoints, TNS -40.21 ns; r12 with the budget of 10.0 ns -0.334); top WNS -0.775 ns (5 of 10,013 endpoints, TNS -1.577 ns; release -0.901) | r25, r23 |
+| hold at ff, 0.05 ns | met | partition +0.078 ns; top +0.090 ns at ff, +0.078 ns at tt | r25, r23 |
 | flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -0.869 ns (278 endpoints, worst dig_valid to u_stripe3; release -1.079); func at ff +3.579 ns setup, +0.090 ns hold; shift +6.356 ns at ss and +11.284 ns at ff, hold +0.090 ns at ff: pass | r23 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
@@ -74,14 +77,14 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top KLayout DRC clean, 212 router violations (207 met4 spacing, 5 met4 shorts) and 4 LVS shorts, all at SRAM pin edges (open; release 294, 220 m4.1 markers, 4 shorts) | r12, r23 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean (r12, r25); top KLayout DRC clean, 212 router violations (207 met4 spacing, 5 met4 shorts) and 4 LVS shorts, all at SRAM pin edges (open; release 294, 220 m4.1 markers, 4 shorts) | r12, r23 |
 | antennas | clean | partition clean; top 17 nets (open; release 6) | r12, r23 |
-| slew and capacitance | within the cells' limits | partition 4 slew and 1 capacitance pin; top 293 slew and 24 capacitance pins at ss (open) | r12, r23 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.480 ns; top 1.521 ns at ss (open) | r12, r23 |
+| slew and capacitance | within the cells' limits | partition 16 slew and 1 capacitance pin (r12: 4 and 1); top 293 slew and 24 capacitance pins at ss (open) | r25, r23 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.254 ns (passes; r12 0.480); top 1.521 ns at ss (open) | r25, r23 |
 | partition port budgets, all four instances | one budget per port | func: 13 of 708 over at ss, none at ff (open); shift: none over at either corner with the budgets of run r18 | r17, r18 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
 | IR drop | 3% static, 1.5% a level | partition passes; top 0.997% (17.9 mV) | r12, r17 |
-| power | estimate | top 136.1 mW, 109.2 of it the SRAMs' typical-only view; each partition 20.14 mW | r12, r17 |
+| power | estimate | top 136.1 mW, 109.2 of it the SRAMs' typical-only view; each partition 20.31 mW (r12: 20.14) | r25, r17 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -129,7 +132,50 @@ slot budget of `dig_valid` and `dig_slot` was raised from 10.0 to 11.0 ns,
 so that the partition drives its side of the top's 3 mm sample routes
 harder: its path to the register is 0.49 ns shorter, and its own worst setup
 is -0.416 ns on the same family of paths as r12's. That budget is in the
-flow on `main`; no full run has used it yet.
+flow on `main`; run r25 is the first full run on it.
+
+Run r26 (`runs/r26_eco_and_sram_abstract.rst`) found why the ECO round lost
+the router's patches: `extract_parasitics`, which the round ran after each
+route to time the new wires, re-encodes the wires of the database that it
+reads and drops the patches. The round now extracts a copy in a session of
+its own (`flow/common/extract.tcl`). With that, one round on r12's partition
+gave -0.156 ns with routing, KLayout DRC and LVS clean, but a second round
+ended at -0.216 ns and a round on r25's partition gained only 0.05 ns
+(-0.547 to -0.496 by its own extraction): the router's new routes move the
+worst paths by as much as the repair gains, and the round is not in the
+partition's flow. On r23's routed top the round's repairs took the slew
+pins from 293 to 56 and setup from -0.82 to -0.09 ns by the estimate, and
+its incremental global route then stopped with GRT-0232; the top's ECO is
+not in the flow either. In run r25, 269 of the partition's 279 failing
+endpoints start at the registered `dig_valid` and `dig_slot` and the slot
+pointer's copy of the slot (the other 10 at the `cfg_index[1]` pin); the
+input registers' own paths from the pins have 0.006 to 0.21 ns to spare,
+so their clock cannot move earlier; the plan's latency budget has one cycle to spare (10 of 11),
+and a register stage between the slot register and the running sums is
+the change that those paths call for (not made).
+
+Run r26 also found the cause of the top's 207 met4 spacing violations: the
+kit's SRAM LEF covers the pin rows with abutting obstruction rectangles
+that the router takes as one wide shape and holds 0.4 um from a wire on a
+pin, while the macro's GDS has no met4 within 0.4 um of them. The top's
+run-time copy of the SRAM LEF (`flow/trig_top/sram_lef.py`, with a check of
+the GDS and its self-test in CI) gives those 118 rectangles a design-rule
+width of 0.3 um; the router's check of r23's routed top falls from 207
+spacing violations to none, the 5 shorts at the unused `dout0[3]` pins
+staying, since their wires are unchanged. KLayout's DRC of the merged GDS
+remains the check of the real metal.
+
+Run r25 (`runs/r25_sram_abstract.rst`) is `make signoff` from a clean clone
+of commit `1c0c3f1` (slot budget 11.0 ns, the new SRAM LEF, and slew and
+capacitance margins of 50% at the top). The partition is `SIGNOFF OPEN`
+(26 passed; open: slack, electrical): setup -0.547 ns on 279 endpoints,
+hold +0.078 ns, 16 slew and 1 capacitance pins, routing, DRC, LVS and
+antennas clean, and its port skew passes at 0.254 ns (r12: 0.480), so its
+clocks row is gone from the pending list. The top's global route stopped
+with GRT-0232: the margins' extra buffers made 114 overflows in the SRAM
+pair channel and the south strip (r23 none; the same route with the SRAM
+band at its old width gives the same 114). The margins were reverted and
+the top was built again in the same clone from its floorplan.
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
@@ -143,13 +189,15 @@ equivalence, gate-level simulation, crossings, constraints, global routing
 with no overflow, IR drop, power, the partition's DRC, LVS and antennas, the
 top's KLayout DRC (run r23), the top's LVS at the partitions' edge, flat
 timing in shift and in func at ff, the partition port budgets in shift (run
-r18), and scan shift on the final netlists (run r17).
+r18), scan shift on the final netlists (run r17), and the partition's port
+skew (run r25).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-setup at ss (partition -0.334 ns, top -0.775 ns, flat -0.869 ns); the top's
-routing at the SRAMs' pin edges (212 router violations and 4 LVS shorts);
-17 antenna nets; slew and capacitance at both levels; clock skew and port
-skew at both levels; the partition port budgets in func at ss; the
+setup at ss (partition -0.547 ns in run r25, top -0.775 ns, flat -0.869 ns
+in run r23); the top's routing at the SRAMs' pin edges (212 router
+violations and 4 LVS shorts in run r23); 17 antenna nets; slew and
+capacitance at both levels; clock skew at both levels and the top's port
+skew; the partition port budgets in func at ss; the
 die-area goal and the top's start density, which the row of SRAMs sets.
 
 ## Use
