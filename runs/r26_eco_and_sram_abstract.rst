@@ -122,7 +122,11 @@ Before routing, the repairs take the top's slew pins from 293 to 56 and
 its capacitance pins from 24 to 1 by the estimate, and setup from -0.82 to
 -0.09 ns. The incremental global route, which allows no overflow, then
 stops, as the flow's own did in run r25 when more buffers stood in the SRAM
-pair channels; no layout was written.
+pair channels; no layout was written. The same round again with
+``-allow_congestion`` on the incremental route (stopped after it) ended the
+route in 126 s, with congestion left for detailed routing (GRT-0115); the
+round's script now passes that flag. Detailed routing of the round on the
+top was not run.
 
 What sets the partition's setup misses
 --------------------------------------

@@ -220,7 +220,11 @@ foreach net [$block getNets] {
 }
 puts "ECO [array size moved] cells new, resized or moved; wires removed from $rewired nets"
 
-set seconds [eco_step global_route { log_cmd global_route -end_incremental }]
+# The incremental route may end with overflow, for detailed routing to
+# settle: on run r23's routed top, with 3,333 nets to route again, it stopped
+# with GRT-0232 after 33 minutes without -allow_congestion, and ended in 126 s
+# with it (run r26).
+set seconds [eco_step global_route { log_cmd global_route -end_incremental -allow_congestion }]
 eco_figures global_route $seconds
 
 # DETAILED ROUTING
