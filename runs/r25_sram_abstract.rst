@@ -90,7 +90,44 @@ after reset, 24 triggers, 506 readout words).
 The top
 -------
 
-Its detailed routing started at 09:31 (violations after the first three
-passes 29,512, 19,093 and 16,564; r23: 29,187, 17,627 and 17,077). Its
-figures, the top's sign-off and the project's scripts on the final layouts
-are added here when the run has ended.
+Floorplan, placement and tree as in r23 (placement 09:06 to 09:14, tree to
+09:16); the first global route has no overflow (demand 240,702; r23
+240,455), and the incremental routes after the repairs pass. The antenna
+repair after global routing found 13 nets and 16 pins still over after its
+jumper and diode rounds (853 and 554 diodes). Detailed routing:
+
+.. code-block:: text
+
+                                    r23 (kit's SRAM abstract)     r25 (pin rows at 0.3 um)
+   violations after passes 0 to 2   29,187  17,627  17,077        29,512  19,093  16,564
+   after pass 10                    75                            139
+   first route ends                 62 at pass 16, 214 after      0 after 22 passes, in 3,541 s
+                                    64 passes, in 6,883 s
+   antenna repair after it          (two rounds)                  157 antenna violations found,
+                                                                  456 diodes, 231 cells moved
+   first antenna round's route      -                             violations 11,678 after its first
+                                                                  pass, 155 after its 15th to 17th
+                                                                  (11:07), all at the top of the
+                                                                  u_buffer0/u_buffer1 pair channel
+                                                                  (x 1,840 to 1,900 um, y 680 to
+                                                                  720 um), where the new diodes
+                                                                  stand
+
+At 11:32 the antenna round's route stood at 28 violations for its passes
+21 to 25, all within x 1,861 to 1,880 um and y 692 to 705 um, the mouth of
+the ``u_buffer0``/``u_buffer1`` pair channel just above the SRAMs' top
+edges: met1 and met2 shorts and spacing between the channel's read-port,
+address and capture nets (for example ``u_buffer1/u_ram/net6710`` against
+``u_buffer0/u_ram/net6744`` on met2 at 1,876.04, 692.40) and the band's
+``stripe_data`` nets, one of them with ``clknet_leaf_50_core_clk_regs``.
+The diodes of the antenna repair after the first route stand there too
+(231 cells moved to make room for them). The first route, before those
+diodes, had cleared the same place.
+
+So the SRAM abstract removes the pin-edge violations that r23 ended with,
+and the routing question moves to the channel mouth once antenna diodes are
+added there. The run went on past this point (up to 64 passes for this
+round, then possibly a second antenna round, the flow's finish, the top's
+sign-off and the project's scripts); its top had not reached sign-off when
+this record was written, so run r25 gives no sign-off figures for the top,
+and the top's rows in ``signoff/pending`` keep run r23's figures.

@@ -175,7 +175,14 @@ clocks row is gone from the pending list. The top's global route stopped
 with GRT-0232: the margins' extra buffers made 114 overflows in the SRAM
 pair channel and the south strip (r23 none; the same route with the SRAM
 band at its old width gives the same 114). The margins were reverted and
-the top was built again in the same clone from its floorplan.
+the top was built again in the same clone from its floorplan: its first
+detailed route ended with no violation after 22 passes in 59 minutes
+(r23's first route: 62 at best and 214 after its 64 passes, in 115
+minutes; 212 after its antenna rounds), and the antenna
+repair after it then put 456 diodes in, whose reroute stood at 28
+violations, all at the mouth of one SRAM pair channel, when this was
+written; the top of r25 has no sign-off, and `runs/r25_sram_abstract.rst`
+has the state at that point.
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
