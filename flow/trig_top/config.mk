@@ -107,7 +107,13 @@ export ANTENNA_ALLOW_CONGESTION = 1
 # which with the jumpers first and congestion allowed no longer stops the
 # route), and detailed routing gets two antenna rounds; the ECO stage on the
 # routed database takes what is left.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+#
+# The flow's own round after detailed routing, in the session of the first
+# route, routes every net again from the global routes: after r25's 456
+# diodes it stood at 11 violations after two hours. Each round is therefore
+# a session of its own (flow/common/antenna_round.tcl, make's trig_top-finish),
+# in which the router keeps the wires that the diodes leave alone.
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # ROUTING
 # met4 tracks at the SRAM pin edges (detail_route_pre.tcl).
