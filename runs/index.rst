@@ -254,5 +254,14 @@ an estimate.
      - 0
      - partition first round 0 (router, KLayout, LVS); r23's top by the router's check 207 met4 spacing to 0 with the new abstract
      - 656.88 x 831.64 um
+   * - r27
+     - both levels from a clean clone of 341e9a8 with the top's antenna rounds off; the partition's decode stage (branch decode-stage) and clock-tree options; the top's antenna round in a session of its own
+     - partition and top 6_final and full sign-off; the decode stage to 6_final (flow's figures), its second version to global route (GRT-0232)
+     - partition -0.547 (as r25), top -1.747; decode stage -0.627 by the flow (main -0.240)
+     - partition -40.21, top -8.40
+     - partition +0.078, top +0.042 (ff)
+     - 0
+     - partition 0; top 0 router violations, KLayout DRC and LVS clean, 157 antenna nets
+     - 4665.32 x 932.96 um; partition 656.88 x 831.64 um
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -10,7 +10,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r17: the partitions in grey, the
+The picture shows the routed top of run r27: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
@@ -47,7 +47,12 @@ is now clean (220 m4.1 markers before), router violations fell from 294 to
 212, setup at ss from -0.901 to -0.775 ns, while the 4 LVS shorts remain
 (now the SRAMs' unconnected `dout0[3]` pins) and antenna nets rose from 6
 to 17. The partition's slot budget was then raised from 10.0 to 11.0 ns
-(run r24), which no full run has used yet.
+(run r24), and the top's SRAM abstract gives the met4 obstructions in the
+SRAMs' pin rows their real width (run r26). On both, `make signoff` in a
+clean clone (run r27, with the top's antenna rounds after detailed routing
+turned off in that clone) routes the top with no router violation, and its
+KLayout DRC and LVS are clean; 157 antenna nets, setup at ss (-1.747 ns on
+8 readout paths) and slew and capacitance stay open.
 
 ## Targets and results
 
@@ -59,15 +64,18 @@ changed after the release, from run r23 (`make signoff` from a clean
 checkout of commit `a30583f`, the same partition), and for the partition
 from run r25 (a clean clone of commit `1c0c3f1`, with the slot budget of
 11.0 ns, whose partition is the one on `main`; the top of r25 is in
-`runs/r25_sram_abstract.rst`); the columns name the run that first gave each
-figure. Placement and flow-log figures of the top come from
+`runs/r25_sram_abstract.rst`), and for the top from run r27 (a clean clone
+of commit `341e9a8` with the top's antenna rounds after detailed routing
+turned off in the clone, `runs/r27_decode_stage_and_antenna_rounds.rst`,
+which built the partition of r25 again to the same figures); the columns name
+the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.547 ns (279 endpoints, TNS -40.21 ns; r12 with the budget of 10.0 ns -0.334); top WNS -0.775 ns (5 of 10,013 endpoints, TNS -1.577 ns; release -0.901) | r25, r23 |
-| hold at ff, 0.05 ns | met | partition +0.078 ns; top +0.090 ns at ff, +0.078 ns at tt | r25, r23 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -0.869 ns (278 endpoints, worst dig_valid to u_stripe3; release -1.079); func at ff +3.579 ns setup, +0.090 ns hold; shift +6.356 ns at ss and +11.284 ns at ff, hold +0.090 ns at ff: pass | r23 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.547 ns (279 endpoints, TNS -40.21 ns; r12 with the budget of 10.0 ns -0.334); top WNS -1.747 ns (8 of 10,016 endpoints, TNS -8.40 ns, `pair_select` to the readout entries through a buffer placed 500 um away in the south strip; r23 -0.775, release -0.901) | r25, r27 |
+| hold at ff, 0.05 ns | met | partition +0.078 ns; top +0.042 ns at ff, +0.099 ns at tt (r23: +0.090, +0.078) | r25, r27 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -1.747 ns (714 endpoints, TNS -101.4 ns, worst the top's readout paths; r23 -0.869); func at ff +2.971 ns setup, +0.042 ns hold; shift +6.109 ns at ss and +11.116 ns at ff, hold +0.042 ns at ff: pass | r27 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -77,14 +85,14 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean (r12, r25); top KLayout DRC clean, 212 router violations (207 met4 spacing, 5 met4 shorts) and 4 LVS shorts, all at SRAM pin edges (open; release 294, 220 m4.1 markers, 4 shorts) | r12, r23 |
-| antennas | clean | partition clean; top 17 nets (open; release 6) | r12, r23 |
-| slew and capacitance | within the cells' limits | partition 16 slew and 1 capacitance pin (r12: 4 and 1); top 293 slew and 24 capacitance pins at ss (open) | r25, r23 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.254 ns (passes; r12 0.480); top 1.521 ns at ss (open) | r25, r23 |
-| partition port budgets, all four instances | one budget per port | func: 13 of 708 over at ss, none at ff (open); shift: none over at either corner with the budgets of run r18 | r17, r18 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean (r12, r25, r27); top 0 router violations, KLayout DRC and LVS clean with no antenna round after detailed routing (r27; r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294); the first antenna round, in a session of its own, stood at 3 at the mouth of one SRAM pair channel when stopped after 39 passes (open) | r12, r27 |
+| antennas | clean | partition clean; top 157 nets with no round after detailed routing (open; r23 17 after two rounds, release 6) | r12, r27 |
+| slew and capacitance | within the cells' limits | partition 16 slew and 1 capacitance pin (r12: 4 and 1); top 269 slew and 18 capacitance pins at ss, most on buffers legalized up to 530 um from their sinks in the south strip (open; r23 293 and 24) | r25, r27 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.254 ns (passes; r12 0.480); top 1.455 ns at ss (open; r23 1.521) | r25, r27 |
+| partition port budgets, all four instances | one budget per port | func: 11 of 708 over at ss, the west pair's func-mode scan ports (open; `dig_valid` and `dig_slot` now pass with the slot budget of 11.0 ns), none at ff; shift: none over at either corner | r27, r18 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
 | IR drop | 3% static, 1.5% a level | partition passes; top 0.997% (17.9 mV) | r12, r17 |
-| power | estimate | top 136.1 mW, 109.2 of it the SRAMs' typical-only view; each partition 20.31 mW (r12: 20.14) | r25, r17 |
+| power | estimate | top 136.9 mW, an estimate since the SRAMs have a typical view only (r17: 136.1); each partition 20.31 mW (r12: 20.14) | r25, r27 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -184,6 +192,39 @@ violations, all at the mouth of one SRAM pair channel, when this was
 written; the top of r25 has no sign-off, and `runs/r25_sram_abstract.rst`
 has the state at that point.
 
+Run r27 (`runs/r27_decode_stage_and_antenna_rounds.rst`) is `make signoff`
+in a clean clone of commit `341e9a8` with one change in the clone: the top
+gets no antenna round after detailed routing, since the flow's round routes
+every net again from the global routes and had not finished in two hours in
+run r25. The partition came out as r25's, to the last figure. The top's
+first route again ended with no violation, and its sign-off (`SIGNOFF
+FAIL`, 21 passed) now fails routing and LVS only because their pending rows
+have nothing left under them: router, KLayout DRC and LVS are clean. Open
+are 157 antenna nets, setup at ss (-1.747 ns on the readout paths from
+`pair_select`), 269 slew and 18 capacitance pins, port skew and the clock
+tree. The setup miss and most slew and capacitance pins come from buffers
+and hold buffers at the feet of the SRAM columns that the legalizer put up to
+530 um away in the south strip, where weak cells then drive those wires.
+The antenna round run in a session of its own instead keeps the wires that
+the diodes leave alone (3,119 violations after its first pass against
+11,678) and stood at 3, all at the mouth of the `u_buffer0`/`u_buffer1`
+pair channel, from its 19th pass; that mouth is where routing does not
+settle once any cell there changes. The round in a session of its own is in
+the flow since this run (`flow/common/antenna_round.tcl`, two rounds in
+`make trig_top-finish`); no full run has used it yet.
+
+Run r27 also tried, on branch `decode-stage`, the register stage that run
+r25's paths seemed to call for: the slot decode registered one cycle ahead
+of the running sums, with the trigger latency at 10 or 11 cycles and the
+model, bench and design review to match. It gains at global routing (-0.403
+against -0.489 ns) and loses after routing (-0.627 against -0.240 ns by the
+flow's own figures), because the history read multiplexer and the adder
+stay in one cycle and the tree clocks that path's launch registers 0.56 ns
+after its gated capture registers; it is not on `main`. Clock-tree options
+on the placed partition show the tree as the cause to take next: it puts
+three buffers behind each of the 392 ten-flop row gates and balances the
+free registers against every gated branch together.
+
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
 rows at the centre column's foot for the sample ports' input buffers; none
@@ -194,15 +235,17 @@ ten passes with the SRAMs moved).
 Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
 with no overflow, IR drop, power, the partition's DRC, LVS and antennas, the
-top's KLayout DRC (run r23), the top's LVS at the partitions' edge, flat
+top's KLayout DRC (runs r23 and r27), the top's routing and LVS with no
+antenna round after detailed routing (run r27), the top's LVS at the partitions' edge, flat
 timing in shift and in func at ff, the partition port budgets in shift (run
 r18), scan shift on the final netlists (run r17), and the partition's port
 skew (run r25).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-setup at ss (partition -0.547 ns in run r25, top -0.775 ns, flat -0.869 ns
-in run r23); the top's routing at the SRAMs' pin edges (212 router
-violations and 4 LVS shorts in run r23); 17 antenna nets; slew and
+setup at ss (partition -0.547 ns in runs r25 and r27, top -1.747 ns and
+flat -1.747 ns in run r27); the top's antenna nets (157 with no round after
+detailed routing, run r27) and the router violations that an antenna round
+leaves at one SRAM pair channel's mouth; slew and
 capacitance at both levels; clock skew at both levels and the top's port
 skew; the partition port budgets in func at ss; the
 die-area goal and the top's start density, which the row of SRAMs sets.
