@@ -102,8 +102,8 @@ The top's antenna violations after its first route
 --------------------------------------------------
 
 The first detailed route of r25's top was run again from its global routes
-(eight threads, 59 minutes, no violations after 22 passes, the same counts
-at every pass) and saved before any antenna repair. ``check_antennas`` on it
+(eight threads, about an hour beside other runs, no violations after 22
+passes, the same counts at every pass) and saved before any antenna repair. ``check_antennas`` on it
 finds 157 nets and 207 pins over the rule, where the check after global
 routing had left 13 nets: 135 of the pins on met3, 31 on met2, 30 on met1
 and 13 on met4. By the first pin of each net: 53 logic gates, 45 buffers, 33
@@ -125,7 +125,9 @@ threads): the router keeps the wires that the diodes leave alone.
                                   flow's round (r25)          round in its own session
    violations after pass 0        11,678                      3,119
    then                           5,090  4,314  1,032         510  387  127  105  103  62  60  60
-   passes 0 to 8                  about 50 minutes            about 12 minutes
+                                  541 ... 28 at pass 21,      25  25  6  6  4 ... 3 from pass 18
+                                  11 from pass 35             to pass 38, when it was stopped
+   passes 0 to 8                  about 22 minutes            about 15 minutes
    where the rest stands          the pair channel's mouth,   the same mouth, x 1,800 to
                                   x 1,861 to 1,880 um,        1,900 um, y 650 to 750 um (met2 58,
                                   y 692 to 705 um             met1 18, met3 17, met4 3 after pass 5)
@@ -203,7 +205,7 @@ the same global routes (eight threads):
                                clean run (no obstructions)      obstructions over the SRAMs
    first route                 0 after 22 passes, 48 min        0 after 22 passes, 32 min
    antenna nets after it       157                              154
-   round 1, passes 0 to 13     3,119 ... 60 (scratch, six       3,106  667  549  298  231  214  214
+   round 1, passes 0 to 13     3,119 ... 4 (scratch, six       3,106  667  549  298  231  214  214
                                threads, same script)            204  167  164  164  152  152  152
    where the rest stands       channel mouth                    channel mouth, x 1,800 to 1,900 um,
                                                                 y 600 to 800 um, mostly met2
