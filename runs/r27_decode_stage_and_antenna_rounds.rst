@@ -32,8 +32,8 @@ branch has the RTL, the plan, the reference model and bench for the new
 latency, and cases R5-1 to R5-7 of the design review. On the second
 version the bench passes its 12 runs, with ``trigger_latency_cycles 11`` and
 ``frame_cycles 8``, coverage is 534 of 536 lines, and 30 of 30 and 19 of 20
-mutants are killed at the top and 19 of 20 in the partition (the survivors
-are the ones that the verification note lists).
+mutants are killed at the top and 29 of 30 and 19 of 20 in the partition
+(the survivors are the ones that the verification note lists).
 
 The partition alone was built from each version in scratch clones (six
 threads), against ``main`` in the clean run:
@@ -70,8 +70,8 @@ cycle, so the branch is not on ``main``.
 The partition's clock tree
 --------------------------
 
-The tree puts every one of the 392 ten-flop row gates (history rows and hit
-rows) behind three clock buffers (``CTS-0018 Created 3 clock buffers``, 392
+The tree puts every one of the 392 small row gates (384 history rows of ten
+flops and 8 hit rows of eight) behind three clock buffers (``CTS-0018 Created 3 clock buffers``, 392
 times) and balances the free registers against the gated branches as a
 whole, so the free registers are clocked later than the slot-gated sums
 that they feed and earlier than the row-gated history words. Scratch tree
@@ -94,7 +94,7 @@ register's paths from the pins, such as ``dig_slot[1]``) and +0.14 ns hold
 with 1,310 hold buffers, against the flow's -0.16 ns and +0.08 ns with
 1,977: the free registers then clock early enough for the internal paths
 and too early for the pins' budgets. It is not in the flow. The next lead is
-the tree itself: the ten-flop row gates need no buffers behind them, and the
+the tree itself: the small row gates need no buffers behind them, and the
 input registers and the rest of the free registers need different
 latencies.
 

@@ -222,7 +222,7 @@ flow's own figures), because the history read multiplexer and the adder
 stay in one cycle and the tree clocks that path's launch registers 0.56 ns
 after its gated capture registers; it is not on `main`. Clock-tree options
 on the placed partition show the tree as the cause to take next: it puts
-three buffers behind each of the 392 ten-flop row gates and balances the
+three buffers behind each of the 392 small row gates (384 history rows of ten flops, 8 hit rows of eight) and balances the
 free registers against every gated branch together.
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
