@@ -129,7 +129,7 @@ threads): the router keeps the wires that the diodes leave alone.
                                   11 from pass 35             to pass 38, when it was stopped
    passes 0 to 8                  about 22 minutes            about 15 minutes
    where the rest stands          the pair channel's mouth,   the same mouth, x 1,800 to
-                                  x 1,861 to 1,880 um,        1,900 um, y 650 to 750 um (met2 58,
+                                  x 1,861 to 1,880 um,        1,900 um, y 650 to 750 um (met2 65,
                                   y 692 to 705 um             met1 18, met3 17, met4 3 after pass 5)
 
 So the round is much cheaper in a session of its own, and the mouth of
