@@ -48,11 +48,11 @@ is now clean (220 m4.1 markers before), router violations fell from 294 to
 (now the SRAMs' unconnected `dout0[3]` pins) and antenna nets rose from 6
 to 17. The partition's slot budget was then raised from 10.0 to 11.0 ns
 (run r24), and the top's SRAM abstract gives the met4 obstructions in the
-SRAMs' pin rows their real width (run r26). On both, `make signoff` in a
+SRAMs' pin rows their real width (run r26). With both, `make signoff` in a
 clean clone (run r27, with the top's antenna rounds after detailed routing
 turned off in that clone) routes the top with no router violation, and its
 KLayout DRC and LVS are clean; 157 antenna nets, setup at ss (-1.747 ns on
-8 readout paths) and slew and capacitance stay open.
+8 endpoints) and slew and capacitance stay open.
 
 ## Targets and results
 
