@@ -98,6 +98,36 @@ the tree itself: the small row gates need no buffers behind them, and the
 input registers and the rest of the free registers need different
 latencies.
 
+The partition's tree on the slot clocks only
+--------------------------------------------
+
+The tree was then built on ``core_clk`` and the 16 slot clocks alone
+(``clock_tree_synthesis -clk_nets``), so that each of the 392 row gates
+drives its flops directly, on ``main``'s placed partition, and the flow's
+tree stage and global route were run on it in a scratch folder (four and six
+threads):
+
+.. code-block:: text
+
+                                         flow's tree          tree on the slot clocks
+   clock buffers behind the row gates    3 x 392              none
+   tree stage, before its repair         1,456 setup          585 setup endpoints
+                                         endpoints
+   tree stage, after its repair          setup -0.16 ns,      setup -0.070 ns, hold +0.15 ns,
+                                         hold +0.08 ns,       1,918 hold buffers, 38 cells
+                                         1,977 hold buffers,  resized and 13 buffers for setup
+                                         284 resized, 74
+                                         buffers for setup
+   global route, setup                   -0.489 ns (264),     -0.147 ns (16), TNS -1.17 ns
+                                         TNS -29.94 ns
+   global route, hold                    +0.122 ns            +0.146 ns
+   global route, slew and capacitance    0, 0                 0, 0
+
+The partition's configuration builds its tree that way from this run on
+(``flow/pixel_stripe/cts_pre.tcl``, which stops if it does not find
+``core_clk`` and 16 slot clocks; on the top's placed database, which has
+none, it stops with "1 found").
+
 The top's antenna violations after its first route
 --------------------------------------------------
 

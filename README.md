@@ -221,9 +221,14 @@ against -0.489 ns) and loses after routing (-0.627 against -0.240 ns by the
 flow's own figures), because the history read multiplexer and the adder
 stay in one cycle and the tree clocks that path's launch registers 0.56 ns
 after its gated capture registers; it is not on `main`. Clock-tree options
-on the placed partition show the tree as the cause to take next: it puts
-three buffers behind each of the 392 small row gates (384 history rows of ten flops, 8 hit rows of eight) and balances the
-free registers against every gated branch together.
+on the placed partition found the cause in the tree: it put three buffers
+behind each of the 392 small row gates (384 history rows of ten flops and 8
+hit rows of eight) and balanced the free registers against every gated
+branch together. Built on `core_clk` and the 16 slot clocks only, so that
+each row gate drives its flops directly, the same placement ends its global
+route at -0.147 ns on 16 endpoints against -0.489 ns on 264; the partition's
+flow builds its tree that way since this run
+(`flow/pixel_stripe/cts_pre.tcl`), and no full run has used it yet.
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
