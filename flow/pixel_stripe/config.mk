@@ -28,9 +28,6 @@ export MAX_ROUTING_LAYER = met4
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 
-# CLOCK TREE
-export PRE_CTS_TCL = $(STRIPE_DIR)/cts_pre.tcl
-
 # SCAN
 export SCAN_CHAINS = core_clk {0 1 2 3}
 
