@@ -123,10 +123,34 @@ threads):
    global route, hold                    +0.122 ns            +0.146 ns
    global route, slew and capacitance    0, 0                 0, 0
 
-The partition's configuration builds its tree that way from this run on
-(``flow/pixel_stripe/cts_pre.tcl``, which stops if it does not find
-``core_clk`` and 16 slot clocks; on the top's placed database, which has
-none, it stops with "1 found").
+The same scratch partition was then routed (first route 0 violations, one
+antenna round of 26 diodes, 0 after it), finished by the flow and given to
+``signoff run signoff/pixel_stripe.toml`` in a clone of ``main`` that holds
+it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pixel_stripe (not signed off): 24 passed; failed: clocks, record;
+     open: slack, electrical
+   slack       setup/func/ss -0.19996 ns, u_pointer/g_state[5].stored_pointer[1] to
+               g_lane[3].u_boxcar/sum[12]; 21 of 13,354 endpoints miss, by 1.391 ns in all
+               (r25: -0.547 ns, 279, 40.21); hold +0.130 ns
+   electrical  11 slew pins at ss (u_rate/_06470_/A, 1.678 ns), 2 capacitance pins
+   clocks      port skew 0.739 ns at ss against 0.3 (103 of 288 port registers over; r25
+               0.254); clock slew at tt 330 ps against 150 on 3,600 of 6,473 clock pins
+               (g_lane[2].u_history/g_row[45].word[0]/CLK)
+   routing, drc, lvs, antenna: pass; power 18.57 mW (r25: 20.31)
+
+The flow's own figures after its finish were +0.054 ns setup with no
+failing endpoint and +0.122 ns hold. So the tree on the slot clocks removes
+most of the setup miss, and the row gates, which now drive their ten flops
+without a buffer, give those flops 330 ps of clock slew and the free and
+gated port registers a wider spread. The change was taken out of the flow
+again (commit ``ae7b607``, after ``8504685``): the clocks group passed
+before it. One buffer behind each row gate, placed among its flops, is the
+next attempt. The hook that made the tree stopped when it did not find
+``core_clk`` and 16 slot clocks (on the top's placed database, which has
+none, it stopped with "1 found").
 
 The top's antenna violations after its first route
 --------------------------------------------------
@@ -258,4 +282,7 @@ What failed or went unchecked
   one such round were not counted, and no layout after it has been through
   sign-off. Commit ``c30c1a1`` puts two such rounds into the flow; no full
   run has used it.
-- The clock-tree options were judged in the tree stage only.
+- The clock-tree options were judged in the tree stage only, except the
+  tree on the slot clocks, whose routed scratch layout went through the
+  partition's sign-off (its ``record`` group fails on the changed area,
+  power and wire length, which were not recorded).

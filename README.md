@@ -225,10 +225,12 @@ on the placed partition found the cause in the tree: it put three buffers
 behind each of the 392 small row gates (384 history rows of ten flops and 8
 hit rows of eight) and balanced the free registers against every gated
 branch together. Built on `core_clk` and the 16 slot clocks only, so that
-each row gate drives its flops directly, the same placement ends its global
-route at -0.147 ns on 16 endpoints against -0.489 ns on 264; the partition's
-flow builds its tree that way since this run
-(`flow/pixel_stripe/cts_pre.tcl`), and no full run has used it yet.
+each row gate drives its flops directly, the same placement routes to a
+sign-off setup of -0.200 ns on 21 endpoints (TNS -1.39 ns) against r25's
+-0.547 ns on 279, but its row gates then give their flops 330 ps of clock
+slew at tt against 150 and the port skew rises to 0.739 ns against 0.3, so
+it is not in the flow; one buffer behind each row gate is the next
+attempt.
 
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
