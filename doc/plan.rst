@@ -360,9 +360,11 @@ the full die height and the SRAMs do not.
   whose rows hold the 64 registers that capture the pair's ``dout1`` beside
   their pins, the read port's address and select registers at the
   channel's foot (some of those pins are on the SRAM's south edge) and the
-  pair's read-data mux. These are placed by query before legalization, and
-  global placement runs with the channel's rows taken out, so that no other
-  cell lands there. ``S0`` and ``S3`` face their write sides to a 30 um gap,
+  pair's read-data mux. These are placed by query right after global
+  placement, which runs with the channel's rows taken out so that no other
+  cell lands there. The buffers that global placement's timing repair put
+  on their nets are taken out then, and the resizer buffers those nets again
+  from the cells' new places. ``S0`` and ``S3`` face their write sides to a 30 um gap,
   ``S1`` and ``S2`` theirs to the centre. The gaps and the centre carry
   wires only below the strip.
 * The global-routing cells (6.9 um) start at the partitions' south edge, so

@@ -20,3 +20,11 @@ if {[info exists ::env(ANTENNA_ALLOW_CONGESTION)] && $::env(ANTENNA_ALLOW_CONGES
 repair_antennas -iterations $iterations -ratio_margin $margin {*}$options
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# TIMING WITH THE DIODES
+# The stage's own figures and repair come before the diodes.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+puts "Slew violations after antenna repair: [sta::max_slew_violation_count]"
+puts "Capacitance violations after antenna repair: [sta::max_capacitance_violation_count]"

@@ -56,6 +56,11 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 # reach of 100 rows (DPL-0036 on 9 buffers), as the tree's hold buffers do
 # after it (post_cts.tcl).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+# The resizer aims at 80% of the slew and capacitance limits. The global
+# route's estimate had 9 slew pins where sign-off, with the antenna diodes
+# and maximum-RC extraction, found 269 (run r27).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 # The band and the strip are the only place for top nets. Met1 keeps the

@@ -19,3 +19,12 @@ foreach term [$block getBTerms] {
   }
 }
 puts "Moved $moved sample port buffers under their pins"
+
+# CAPTURE CHANNELS
+# Placed after the resizer, as up to run r27, the channels' cells left their
+# nets' buffers where global placement had put the cells, up to 500 um away
+# in the south strip (u_readout/place3191 on pair_data[29], run r27), and
+# the read-port registers behind the moved buffers stood outside the
+# channel.
+source [file join [file dirname [info script]] capture.tcl]
+place_capture_channels 1

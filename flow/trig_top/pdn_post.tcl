@@ -1,6 +1,6 @@
 # CHANNEL ROWS OUT
 # The pair channels' rows have their rails and taps now. They are taken out
-# until detail_place_pre.tcl restores them, so that global placement, which
+# until global_place_post.tcl restores them, so that global placement, which
 # places only over rows, leaves the channels to the capture registers.
 source [file join [file dirname [info script]] row.tcl]
 set block [ord::get_db_block]
