@@ -27,6 +27,9 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(STRIPE_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(STRIPE_DIR)/cts_post.tcl
 
 # SCAN
 export SCAN_CHAINS = core_clk {0 1 2 3}
