@@ -110,7 +110,7 @@ export ANTENNA_ALLOW_CONGESTION = 1
 # violations for another 20 minutes (run r16). The repair after global
 # routing therefore aims at 70% of each limit (margin 30, the stock value,
 # which with the jumpers first and congestion allowed no longer stops the
-# route), and detailed routing gets two antenna rounds; the ECO stage on the
+# route), and detailed routing gets three antenna rounds; the ECO stage on the
 # routed database takes what is left.
 #
 # The flow's own round after detailed routing, in the session of the first
