@@ -442,6 +442,13 @@ Clock, power and scan
   pin earlier by the partition's own insertion delay, so that partition and top
   registers see one arrival. SRAM clock pins are balanced with the capture
   registers beside them. Flat timing checks the result.
+* The partition's tree is built on ``core_clk`` and its 16 slot clocks. Each
+  of the 392 row gates drives one ``clkbuf_16`` among its flops, outside the
+  tree. After the tree the slot gates, the free registers' root and the row
+  gates left short of the leaves are tapped again, so that free, slot-gated
+  and row-gated registers meet at one arrival. The rate loop's eight slot
+  gates are clocked about 0.18 ns later at ss, through one buffer, for the
+  threshold updates from the slot pointer.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical
   straps over its own rows. Partitions have met1 rails and met4 straps, which
   the top joins from met5. The static IR drop of 3% is shared as 1.5% at the

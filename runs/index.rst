@@ -263,5 +263,32 @@ an estimate.
      - 0
      - partition 0; top 0 router violations, KLayout DRC and LVS clean, 157 antenna nets
      - 4665.32 x 932.96 um; partition 656.88 x 831.64 um
+   * - r28
+     - top: capture channels placed before the resizer (trials to global route, then make signoff on r27's build with commit 46b4dcc); partition: row buffers and re-tapped branches (scratch); ECO stage on the routed top
+     - top 6_final and full sign-off; partition 6_final and sign-off in scratch; ECO stopped at its placement check
+     - top +0.958; partition -0.122 (scratch)
+     - top 0; partition -2.00
+     - top +0.089, partition +0.137 (ff)
+     - 0
+     - top 0 router violations, KLayout DRC and LVS clean, 5 antenna nets after two rounds; partition 0, clean
+     - as r27
+   * - r29
+     - both levels, make signoff on commit ca82f22 with r28's build (the partition rebuilt from its placement)
+     - partition and top 6_final and full sign-off
+     - partition -0.122, top +1.026, flat -0.079
+     - partition -2.00, top 0, flat -1.18
+     - partition +0.137, top +0.091 (ff)
+     - 0
+     - partition 0; top 0 router violations, KLayout DRC and LVS clean, 1 antenna net after three rounds
+     - as r27
+   * - r30
+     - top with its clock gates re-tapped on the built tree (commit fb3455f, not on main), on r29's partition
+     - first antenna round stopped (DRT-1231); finished without the rounds and signed off as a trial
+     - top +1.480 (trial)
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0 router violations; 149 antenna nets without the rounds
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -1,30 +1,30 @@
 name,figure,value
 pixel_stripe,bench_frame_cycles,8
 pixel_stripe,bench_trigger_latency_cycles,10
-pixel_stripe,cell_area_um2,358008
+pixel_stripe,cell_area_um2,327004
 pixel_stripe,core_area_um2,528762
 pixel_stripe,die_area_um2,546288
 pixel_stripe,excepted_endpoints,0
 pixel_stripe,exceptions,2
-pixel_stripe,hold_slack_ns,0.106665
+pixel_stripe,hold_slack_ns,0.136854
 pixel_stripe,period_ns,13.333
-pixel_stripe,power_mw,20.1385
-pixel_stripe,setup_slack_ns,-0.333909
+pixel_stripe,power_mw,18.7363
+pixel_stripe,setup_slack_ns,-0.121913
 pixel_stripe,synth_cells,17430
 pixel_stripe,timed_endpoints,27246
-pixel_stripe,wire_length_um,1.31421e+06
+pixel_stripe,wire_length_um,1.25571e+06
 trig_top,bench_frame_cycles,8
 trig_top,bench_trigger_latency_cycles,10
-trig_top,cell_area_um2,272994
+trig_top,cell_area_um2,264843
 trig_top,core_area_um2,4.32206e+06
 trig_top,die_area_um2,4.35256e+06
-trig_top,excepted_endpoints,698
+trig_top,excepted_endpoints,704
 trig_top,exceptions,12
-trig_top,hold_slack_ns,0.078131
+trig_top,hold_slack_ns,0.0911
 trig_top,max_delays_ns,13.333
 trig_top,period_ns,13.333
-trig_top,power_mw,136.11
-trig_top,setup_slack_ns,-0.775021
+trig_top,power_mw,129.198
+trig_top,setup_slack_ns,1.02555
 trig_top,synth_cells,14592
-trig_top,timed_endpoints,20517
-trig_top,wire_length_um,1.73009e+06
+trig_top,timed_endpoints,20520
+trig_top,wire_length_um,1.58276e+06

@@ -10,12 +10,12 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r27: the partitions in grey, the
+The picture shows the routed top of run r29: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
 (`flow/trig_top/image.py`) from the final layout's DEF and copied here.
-`doc/pixel_stripe_layout.png` shows the routed partition of run r12, made by
+`doc/pixel_stripe_layout.png` shows the routed partition of run r29, made by
 `make pixel_stripe-layout-image` from the flow's own picture.
 
 **Release 1.0 is commit `8911c8c`, and it is not signed off.** One
@@ -52,7 +52,12 @@ SRAMs' pin rows their real width (run r26). With both, `make signoff` in a
 clean clone (run r27, with the top's antenna rounds after detailed routing
 turned off in that clone) routes the top with no router violation, and its
 KLayout DRC and LVS are clean; 157 antenna nets, setup at ss (-1.747 ns on
-8 endpoints) and slew and capacitance stay open.
+8 endpoints) and slew and capacitance stay open. Run r29 (`make signoff` on
+commit `ca82f22`, with the capture channels placed before the resizer, the
+antenna rounds in sessions of their own and the partition's new clock tree)
+gives the top +1.026 ns of setup at ss, hold met and its port skew within
+the limit, with no router violation and one antenna net left; the partition
+misses setup by 0.122 ns on 48 endpoints and passes its clocks group.
 
 ## Targets and results
 
@@ -64,18 +69,17 @@ changed after the release, from run r23 (`make signoff` from a clean
 checkout of commit `a30583f`, the same partition), and for the partition
 from run r25 (a clean clone of commit `1c0c3f1`, with the slot budget of
 11.0 ns, whose partition is the one on `main`; the top of r25 is in
-`runs/r25_sram_abstract.rst`), and for the top from run r27 (a clean clone
-of commit `341e9a8` with the top's antenna rounds after detailed routing
-turned off in the clone, `runs/r27_decode_stage_and_antenna_rounds.rst`,
-which built the partition of r25 again to the same figures); the columns name
+`runs/r25_sram_abstract.rst`), and for both levels from run r29 (`make signoff` on commit `ca82f22`
+with run r28's build folder, the partition rebuilt from its placement,
+`runs/r29_both_levels_on_the_new_trees.rst`); the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.547 ns (279 endpoints, TNS -40.21 ns; r12 with the budget of 10.0 ns -0.334); top WNS -1.747 ns (8 of 10,016 endpoints, TNS -8.40 ns, `pair_select` to the readout entries through a buffer placed 500 um away in the south strip; r23 -0.775, release -0.901) | r25, r27 |
-| hold at ff, 0.05 ns | met | partition +0.078 ns; top +0.042 ns at ff, +0.099 ns at tt (r23: +0.090, +0.078) | r25, r27 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -1.747 ns (714 endpoints, TNS -101.4 ns, worst the top's readout paths; r23 -0.869); func at ff +2.971 ns setup, +0.042 ns hold; shift +6.109 ns at ss and +11.116 ns at ff, hold +0.042 ns at ff: pass | r27 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.122 ns (48 endpoints, TNS -2.00 ns, threshold updates from the slot pointer; r25 -0.547 on 279); top +1.026 ns, met (r27 -1.747, r23 -0.775, release -0.901) | r29 |
+| hold at ff, 0.05 ns | met | partition +0.137 ns; top +0.091 ns at ff, +0.216 ns at tt (r27: +0.078, +0.042) | r29 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -0.079 ns (44 endpoints inside the partitions, TNS -1.18 ns; r27 -1.747); func at ff +4.456 ns setup, +0.091 ns hold; shift +5.830 ns at ss and +11.040 ns at ff: pass | r29 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -85,14 +89,14 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean (r12, r25, r27); top 0 router violations, KLayout DRC and LVS clean with no antenna round after detailed routing (r27; r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294); the first antenna round, in a session of its own, stood at 3 at the mouth of one SRAM pair channel when stopped after 39 passes (open) | r12, r27 |
-| antennas | clean | partition clean; top 157 nets with no round after detailed routing (open; r23 17 after two rounds, release 6) | r12, r27 |
-| slew and capacitance | within the cells' limits | partition 16 slew and 1 capacitance pin (r12: 4 and 1); top 269 slew and 18 capacitance pins at ss, most on buffers legalized up to 530 um from their sinks in the south strip (open; r23 293 and 24) | r25, r27 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.254 ns (passes; r12 0.480); top 1.455 ns at ss (open; r23 1.521) | r25, r27 |
-| partition port budgets, all four instances | one budget per port | func: 11 of 708 over at ss, the west pair's func-mode scan ports (open; `dig_valid` and `dig_slot` now pass with the slot budget of 11.0 ns), none at ff; shift: none over at either corner | r27, r18 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route and after each of three antenna rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r28, r29 |
+| antennas | clean | partition clean; top 1 net after three rounds (open; r28 5 after two, r27 157 with none, release 6) | r29 |
+| slew and capacitance | within the cells' limits | partition 0 slew and 1 capacitance pin (open; r25 16 and 1); top 21 slew and 1 capacitance pins at ss, none at tt and ff (open; r27 269 and 18) | r29 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt: pass; top 0.458 ns at ss, passes (r27 1.455), and clock slew 166 ps at tt on 6 pins (open) | r29 |
+| partition port budgets, all four instances | one budget per port | func: 11 of 708 over at ss, the west pair's func-mode scan ports (open; `dig_valid` and `dig_slot` pass with the slot budget of 11.0 ns), none at ff; shift: none over at either corner | r29, r18 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.997% (17.9 mV) | r12, r17 |
-| power | estimate | top 136.9 mW, an estimate since the SRAMs have a typical view only (r17: 136.1); each partition 20.31 mW (r12: 20.14) | r25, r27 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.968% (17.4 mV) | r29 |
+| power | estimate | top 129.2 mW, an estimate since the SRAMs have a typical view only (r27: 136.9); each partition 18.74 mW (r25: 20.31) | r29 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -232,6 +236,36 @@ slew at tt against 150 and the port skew rises to 0.739 ns against 0.3, so
 it is not in the flow; one buffer behind each row gate is the next
 attempt.
 
+Run r28 (`runs/r28_capture_channels_and_partition_tree.rst`) found the
+cause of the top's worst paths and most of its slew pins: the capture
+channels' registers and muxes were moved into their channels only before
+legalization, after global placement's timing repair and the resizer had
+buffered their nets from where global placement had left them. The channels
+are now filled right after global placement, the placement buffers on their
+cells' nets are taken out, and the resizer buffers those nets again. With
+that the top's first detailed route ends with no violation in 13 minutes,
+each antenna round in a session of its own takes about three minutes and
+ends with no violation, and the top's sign-off meets setup (+0.958 ns
+against -1.747) with 49 slew pins against 269. Run r28 also built the
+partition's tree on `core_clk` and the slot clocks with one `clkbuf_16`
+behind each row gate and the gated branches tapped again after the tree;
+its routed scratch layout passed the clocks group at -0.122 ns setup.
+
+Run r29 (`runs/r29_both_levels_on_the_new_trees.rst`) is `make signoff`
+on commit `ca82f22` with run r28's build folder, the partition rebuilt from
+its placement. With its figures recorded (`signoff run ... --record`) the
+partition is `SIGNOFF OPEN` (25 passed; open: slack, -0.122 ns on 48
+endpoints, and one capacitance pin), its clocks group passing, and the top
+is `SIGNOFF OPEN` (24 passed; open: antenna, clocks, electrical, levels,
+goals). The top meets setup
+(+1.026 ns) and hold, its port skew passes (0.458 ns at ss), it routes
+with no router violation and is DRC and LVS clean, and it has 1 antenna net
+after three rounds, 21 slew and 1 capacitance pins at ss and 166 ps of
+clock slew at tt on 6 pins open. Run r30 re-tapped the top's clock gates on
+the built tree (branch `top-clock`): its trial sign-off passed the top's
+clocks group, but its first antenna round stopped with DRT-1231 on a
+register that the diodes had moved, so it is not on `main`.
+
 Run r20 tried, on the top, the ECO stage on the routed database again,
 SRAMs moved so that a met4 track stands just outside each pin edge, and
 rows at the centre column's foot for the sample ports' input buffers; none
@@ -241,21 +275,20 @@ ten passes with the SRAMs moved).
 
 Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
-with no overflow, IR drop, power, the partition's DRC, LVS and antennas, the
-top's KLayout DRC (runs r23 and r27), the top's routing and LVS with no
-antenna round after detailed routing (run r27), the top's LVS at the partitions' edge, flat
-timing in shift and in func at ff, the partition port budgets in shift (run
-r18), scan shift on the final netlists (run r17), and the partition's port
-skew (run r25).
+with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28
+and r29), the partition's antennas, the top's setup and hold (run r29),
+flat timing in shift and in func at ff, the partition port budgets in
+shift (run r18), scan shift on the final netlists, the partition's clocks
+group and the top's port skew (run r29).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-setup at ss (partition -0.547 ns in runs r25 and r27, top -1.747 ns and
-flat -1.747 ns in run r27); the top's antenna nets (157 with no round after
-detailed routing, run r27) and the router violations that an antenna round
-leaves at one SRAM pair channel's mouth; slew and
-capacitance at both levels; clock skew at both levels and the top's port
-skew; the partition port budgets in func at ss; the
-die-area goal and the top's start density, which the row of SRAMs sets.
+the partition's setup at ss (-0.122 ns, run r29) and with it flat timing
+in func at ss (-0.079 ns); the top's last antenna net; slew and capacitance
+(the partition's one capacitance pin, the top's 21 slew and 1 capacitance
+pins at ss); the top's clock slew at tt on 6 pins and both levels' skew in
+the project's clock report; the partition port budgets of the west pair's
+scan ports in func at ss; the die-area goal and the top's start density,
+which the row of SRAMs sets.
 
 ## Use
 
