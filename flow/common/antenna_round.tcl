@@ -17,6 +17,49 @@ if {$violations == 0} {
 puts "Antenna round: $violations nets over the rule"
 
 repair_antennas
+
+# PINS THAT THE ROUTER CANNOT REACH AGAIN
+# ANTENNA_BLOCKED_PINS names a file of pins, one a line, on which an earlier
+# try of this round stopped with DRT-1231 (a pin without an access point).
+# The first route reached such a pin, but a router in a session of its own,
+# which takes the wires already in the database as given, found none of its
+# access points free (run r30: u_matcher1/class_valid[2]$_DFF_PN0_/RESET_B;
+# in run r31's trials, taking the diodes off its net changed nothing, and
+# mirroring the cell left its pins unreached, DRT-0206).
+# So, after the diodes, every net whose global route passes the cell's
+# global-routing cells loses its wires and is routed again from that global
+# route.
+set block [ord::get_db_block]
+set blocked_pins {}
+if {[env_var_exists_and_non_empty ANTENNA_BLOCKED_PINS] && [file exists $::env(ANTENNA_BLOCKED_PINS)]} {
+  set file [open $::env(ANTENNA_BLOCKED_PINS)]
+  set blocked_pins [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+}
+foreach pin $blocked_pins {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "Antenna round: no instance for the pin $pin"
+  }
+  set box [$inst getBBox]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      if {[$g xMax] > [$box xMin] && [$g xMin] < [$box xMax] && [$g yMax] > [$box yMin] && [$g yMin] < [$box yMax]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "Antenna round: no global route passes the cell of the blocked pin $pin"
+  }
+  puts "Antenna round: blocked pin $pin; wires removed from [llength $nets] nets: [join $nets {, }]"
+}
+
 check_placement -verbose
 
 # ROUTE
