@@ -4,7 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # Each step prints one line: its run time, worst setup and hold slack at each
 # corner, slew and capacitance violations, and the router's violations and
 # antenna nets where the step changed the wires ("-" where it did not).
-set figures_file [open $::env(REPORTS_DIR)/eco_figures.log w]
+#
+# ECO_OUTPUT names the result without its extension (the flow's 6_1_fill by
+# default); its base name also prefixes the round's reports.
+set output $::env(RESULTS_DIR)/6_1_fill
+if {[env_var_exists_and_non_empty ECO_OUTPUT]} {
+  set output $::env(ECO_OUTPUT)
+}
+set ::eco_reports $::env(REPORTS_DIR)/[file tail $output]
+set figures_file [open ${::eco_reports}_figures.log w]
 
 proc eco_figures {step seconds {router -} {antenna -}} {
   set line [format "%-24s %6d s" $step $seconds]
@@ -26,7 +34,7 @@ proc eco_step {step script} {
 }
 
 proc antenna_nets {} {
-  return [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+  return [check_antennas -report_file ${::eco_reports}_antennas.log]
 }
 
 # DESIGN
@@ -111,8 +119,8 @@ set seconds [expr {$seconds + [eco_step parasitics {
 }]}]
 
 set start [clock seconds]
-drt::check_drc -output_file $::env(REPORTS_DIR)/eco_start_drc.rpt
-set report [open $::env(REPORTS_DIR)/eco_start_drc.rpt]
+drt::check_drc -output_file ${::eco_reports}_start_drc.rpt
+set report [open ${::eco_reports}_start_drc.rpt]
 set router [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
 close $report
 set antenna [antenna_nets]
@@ -161,11 +169,22 @@ eco_figures repair_design $seconds
 # with RSZ-0074 (a net's global route reached fewer pins than the net has),
 # so the partition's rounds ran with -skip_buffering -skip_gate_cloning
 # -skip_buffer_removal.
-set seconds [eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }]
-eco_figures repair_setup $seconds
+#
+# ECO_REPAIR_SETUP and ECO_REPAIR_HOLD set to 0 leave out the setup or the
+# hold repair. The round times the flow's SDC, which leaves scan_en free: on
+# run r29's routed top (trial of run r31) its worst setup, -0.38 ns, was the
+# scan enable's delay bound into u_port's registers (u_port/state[0] SCE),
+# which sign-off's func mode holds still by case analysis and its shift mode
+# passes, and the setup repair changed cells for it.
+if {![env_var_equals ECO_REPAIR_SETUP 0]} {
+  set seconds [eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }]
+  eco_figures repair_setup $seconds
+}
 
-set seconds [eco_step repair_hold { repair_timing_helper -hold }]
-eco_figures repair_hold $seconds
+if {![env_var_equals ECO_REPAIR_HOLD 0]} {
+  set seconds [eco_step repair_hold { repair_timing_helper -hold }]
+  eco_figures repair_hold $seconds
+}
 
 # LEGALIZATION
 # Every cell that kept its master and place is locked, so that only new and
@@ -190,6 +209,13 @@ set seconds [eco_step detailed_placement {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # The padding serves the legalization of the new and resized cells. Run
+  # r28's routed top had two tie cells in u_buffer1's SRAM wrapper with less
+  # than a site beside them, where KLayout's DRC found nothing, and the check
+  # with the padding stopped the round (DPL-0011), so it checks overlaps and
+  # rows without it.
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement -verbose
 }]
 puts "ECO [llength $locked] cells locked"
@@ -228,7 +254,7 @@ set seconds [eco_step global_route { log_cmd global_route -end_incremental -allo
 eco_figures global_route $seconds
 
 # DETAILED ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc ${::eco_reports}_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -293,6 +319,6 @@ set seconds [eco_step fill {
 }]
 eco_figures fill $seconds
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $output.odb
+file copy -force $::env(ECO_SDC) $output.sdc
 close $figures_file
