@@ -62,6 +62,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# CLOCK TREE
+# The top's hook moves the clock gates' branches and the far clock pins on
+# the built tree (cts_post.tcl) and then repairs as common/post_cts.tcl does.
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+
 # ROUTING
 # The band and the strip are the only place for top nets. Met1 keeps the
 # platform's 0.2: at 0.45 global routing after the tree overflowed by 7,605,

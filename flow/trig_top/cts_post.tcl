@@ -1,0 +1,282 @@
+namespace eval ::clock_taps {
+  variable corner slow
+  variable tolerance 0.08        ;# ns, a branch's mean against the free registers'
+  variable reach 400.0           ;# um, from a gate to the driver of its new net
+  variable sink_reach 150.0      ;# um, from a register to the driver of its new net
+  variable fanout_limit 24
+  variable slew_limit 0.22       ;# ns at ss, on any load of a net that is tapped
+  variable sink_slew_limit 0.175 ;# ns at ss, under 0.15 at tt after global routing
+  variable buffer_cell sky130_fd_sc_hd__clkbuf_16
+  variable passes 8
+  variable buffers 0
+  variable removed {}
+  variable tried {}
+}
+
+# NETLIST WALKS
+proc ::clock_taps::is_buffer {inst} {
+  regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]
+}
+proc ::clock_taps::is_gate {inst} { string match *dlclkp* [[$inst getMaster] getName] }
+proc ::clock_taps::is_dummy {inst} { string match clkload* [$inst getName] }
+
+proc ::clock_taps::output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { return $term }
+  }
+  return ""
+}
+proc ::clock_taps::input_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { return $term }
+  }
+  return ""
+}
+proc ::clock_taps::driver_of {net} {
+  foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
+  return ""
+}
+proc ::clock_taps::loads_of {net} {
+  set loads {}
+  foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend loads $term } }
+  return $loads
+}
+
+# The tree's nets below a net as far as the next clock gates, those gates,
+# and the register clock pins on the way.
+proc ::clock_taps::walk {root} {
+  set nets {}
+  set gates {}
+  set sinks {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach term [loads_of $net] {
+      set inst [$term getInst]
+      if {[is_dummy $inst]} continue
+      if {[is_gate $inst]} {
+        if {[[$term getMTerm] getName] eq "CLK"} { lappend gates $inst }
+      } elseif {[is_buffer $inst] && [output_of $inst] ne ""} {
+        lappend queue [[output_of $inst] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend sinks $term
+      }
+    }
+  }
+  list $nets $gates $sinks
+}
+
+# TIMING
+# Arrivals are taken as sign-off takes them, midway between early and late
+# at the rising edge.
+proc ::clock_taps::arrival {iterm} {
+  variable corner
+  set pin [get_pins [$iterm getName]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found core_clk $corner]} { return "" }
+  expr {[dict get $found core_clk $corner] * 1e9}
+}
+proc ::clock_taps::slew {iterm} {
+  set value [get_property [get_pins [$iterm getName]] slew_max]
+  expr {$value eq "" ? 0.0 : $value}
+}
+proc ::clock_taps::mean {values} {
+  set values [lsearch -all -inline -not $values {}]
+  if {![llength $values]} { return "" }
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc ::clock_taps::worst_slew {net} {
+  tcl::mathfunc::max 0.0 {*}[lmap term [loads_of $net] { slew $term }]
+}
+proc ::clock_taps::branch_late {gate target} {
+  lassign [walk [[$gate findITerm GCLK] getNet]] - - gated
+  expr {[mean [lmap term $gated { arrival $term }]] - $target}
+}
+proc ::clock_taps::update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# EDITS
+proc ::clock_taps::distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {(abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}
+}
+proc ::clock_taps::move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A tree buffer that is left with dummy loads only is removed, and so on up
+# the tree.
+proc ::clock_taps::prune {net} {
+  variable removed
+  while {$net ne "NULL" && ![dict exists $removed $net]} {
+    foreach term [loads_of $net] { if {![is_dummy [$term getInst]]} return }
+    set driver [driver_of $net]
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} return
+    foreach term [loads_of $net] { odb::dbInst_destroy [$term getInst] }
+    set input [[input_of $inst] getNet]
+    puts "Removed [$inst getName]"
+    odb::dbInst_destroy $inst
+    dict set removed $net 1
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# One pass over the gates: each late or early branch is moved to the net that
+# should bring it nearest the target, all moves are timed together, and those
+# that missed or spoilt a slew are taken back and not tried again.
+proc ::clock_taps::retap_gates {root} {
+  variable tolerance
+  variable reach
+  variable fanout_limit
+  variable slew_limit
+  variable removed
+  variable tried
+  lassign [walk $root] nets gates sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+
+  set candidates {}
+  foreach net $nets {
+    if {[driver_of $net] eq ""} continue
+    set loads [loads_of $net]
+    if {[llength $loads] >= $fanout_limit} continue
+    set end [mean [lmap term $loads { arrival $term }]]
+    if {$end ne "" && [worst_slew $net] <= $slew_limit} { lappend candidates $net $end }
+  }
+
+  set moves {}
+  set worst 0.0
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set late [branch_late $gate $target]
+    if {abs($late) <= $tolerance} continue
+    set worst [expr {max($worst, abs($late))}]
+    set want [expr {[arrival $clock] - $late}]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_error [expr {abs($late) - 0.05}]
+    foreach {net end} $candidates {
+      if {[dict exists $removed $net] || $net eq [$clock getNet] || [dict exists $tried $gate $net]} continue
+      if {[distance [[driver_of $net] getInst] $x $y] > $reach} continue
+      set error [expr {abs($end - $want)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      dict set tried $gate $best 1
+      lappend moves $gate $clock [$clock getNet] $best $late
+      move $clock $best
+    }
+  }
+  update
+
+  set kept {}
+  set taken_back {}
+  foreach {gate clock old net late} $moves {
+    set now [branch_late $gate $target]
+    if {abs($now) < abs($late) - 0.03 && [worst_slew $net] <= $slew_limit} {
+      puts [format "Moved %s from %s to %s, branch %+.3f -> %+.3f ns" [$gate getName] [$old getName] [$net getName] $late $now]
+      lappend kept $old
+    } else {
+      lappend taken_back $clock $old
+    }
+  }
+  foreach {clock old} $taken_back { move $clock $old }
+  foreach old $kept { prune $old }
+  update
+  puts [format "Gate pass: target %.3f ns, worst branch %.3f ns, %d of %d moves kept" \
+    $target $worst [llength $kept] [expr {[llength $moves] / 5}]]
+  llength $moves
+}
+
+# A register far from its net's driver is moved to a nearer net of its own
+# branch, or else gets a buffer beside it.
+proc ::clock_taps::mend_slew {root} {
+  variable sink_slew_limit
+  variable sink_reach
+  variable fanout_limit
+  variable buffer_cell
+  variable buffers
+  lassign [walk $root] nets gates sinks
+  set branches [list $nets $sinks]
+  foreach gate $gates {
+    lassign [walk [[$gate findITerm GCLK] getNet]] gated_nets - gated
+    lappend branches $gated_nets $gated
+  }
+  foreach {branch_nets branch_sinks} $branches {
+    foreach sink $branch_sinks {
+      set before [slew $sink]
+      if {$before <= $sink_slew_limit} continue
+      set inst [$sink getInst]
+      lassign [$inst getLocation] x y
+      set old [$sink getNet]
+      set ranked {}
+      foreach net $branch_nets {
+        set driver [driver_of $net]
+        if {$net eq $old || $driver eq ""} continue
+        set far [distance [$driver getInst] $x $y]
+        if {$far > $sink_reach || [llength [loads_of $net]] >= $fanout_limit} continue
+        lappend ranked [list $far $net]
+      }
+      set done 0
+      foreach choice [lrange [lsort -real -index 0 $ranked] 0 2] {
+        set net [lindex $choice 1]
+        move $sink $net
+        update
+        if {[slew $sink] <= $sink_slew_limit} {
+          puts [format "Moved %s from %s to %s, slew %.3f -> %.3f ns" [$inst getName] [$old getName] [$net getName] $before [slew $sink]]
+          set done 1
+          break
+        }
+        move $sink $old
+        update
+      }
+      if {!$done} {
+        incr buffers
+        set name clkbuf_slew_${buffers}_core_clk
+        insert_buffer -load_pins [get_pins [$sink getName]] -buffer_cell $buffer_cell \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name $name -net_name clknet_slew_${buffers}_core_clk
+        update
+        puts [format "Buffered %s by %s, slew %.3f -> %.3f ns" [$inst getName] $name $before [slew $sink]]
+      }
+    }
+  }
+}
+
+# CLOCK PIN SLEW
+# A few registers in the south strip and beside the SRAMs hang on tree nets
+# whose drivers stand up to 950 um away (0.69 ns of slew at ss on
+# u_buffer0/ram_read_address[1], run r28).
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+set clock_root [[ord::get_db_block] findNet core_clk]
+::clock_taps::update
+::clock_taps::mend_slew $clock_root
+
+# GATED BRANCHES
+# The tree builder hangs the 27 clock gates on the macro tree, each behind a
+# chain of the latency balancer's delay buffers. The placed chains double
+# back on themselves (hops of 0.4 to 0.7 ns at ss, against 0.21 ns for a
+# buffer), so gated registers arrived up to 1.7 ns after the free registers'
+# mean and the readout's output registers 0.88 ns after the mean of all
+# (run r28). Each gate's clock pin is therefore moved to the tree net whose
+# arrival, plus the gate's subtree as measured, meets the free registers'
+# mean.
+for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
+  if {![::clock_taps::retap_gates $clock_root]} break
+}
+
+# The moves change the loads of the nets that they join, so the slew is
+# checked again.
+::clock_taps::mend_slew $clock_root
+
+source [file join [file dirname [info script]] .. common post_cts.tcl]
