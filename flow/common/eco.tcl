@@ -158,11 +158,90 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-set seconds [eco_step repair_design {
-  log_cmd global_route -start_incremental
-  repair_design_helper
-}]
-eco_figures repair_design $seconds
+# With ECO_REPAIR_DESIGN set to upsize, the round does not run the resizer's
+# repair_design: each cell that drives a pin over its slew or capacitance
+# limit at the slow corner takes the strongest master of its own family
+# (mux2i_1 to mux2i_4), or, where it has none (the hold repair's delay
+# cells), a buf_8 at its output drives the net; nothing else changes. The resizer leaves nets
+# that STA holds constant: on run r30's top, two mux2i_1 cells of u_select
+# whose data inputs are tie cells of the matchers drive 260 um at 2.0 ns by
+# the global route's estimate, and its repair_design found 2 slew violations
+# where there were 8. Its broad repair on routed tops (run r31's trials on
+# r29's layout) took the slew pins from 21 to 6 by its estimate and back to
+# 21 or 22 after routing, with 7 or 8 capacitance pins and 13 to 15 antenna
+# nets, since it buffered and moved 65 to 137 cells among locked ones.
+proc violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      dict set drivers [$inst getName] [list [$driver instance] $inst $net]
+    }
+  }
+  return [dict values $drivers]
+}
+
+set ::eco_upsize_buffer sky130_fd_sc_hd__buf_8
+proc upsize_drivers {} {
+  set changed 0
+  set buffered 0
+  foreach driver [violating_drivers] {
+    lassign $driver sta_inst inst net
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master - family drive]} continue
+    set best $master
+    set best_drive $drive
+    foreach cell [get_lib_cells -quiet ${family}_*] {
+      set name [get_name $cell]
+      if {![regexp {_([0-9]+)$} $name - size] || [get_property $cell dont_use]} continue
+      if {$size > $best_drive} {
+        set best $name
+        set best_drive $size
+      }
+    }
+    if {$best eq $master} {
+      # A delay cell of the hold repair has no stronger master of its own: a
+      # buffer at its output drives the net instead.
+      lassign [$inst getLocation] x y
+      incr buffered
+      insert_buffer -buffer_cell $::eco_upsize_buffer -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_upsize_buffer_$buffered
+      puts "ECO [$inst getName] ($master): no stronger master, buffered by eco_upsize_buffer_$buffered"
+      incr changed
+      continue
+    }
+    replace_cell $sta_inst [lindex [get_lib_cells $best] 0]
+    puts "ECO [$inst getName]: $master -> $best"
+    incr changed
+  }
+  return $changed
+}
+
+if {[env_var_equals ECO_REPAIR_DESIGN upsize]} {
+  set seconds [eco_step upsize_drivers {
+    log_cmd global_route -start_incremental
+    set upsized [upsize_drivers]
+    puts "ECO $upsized drivers upsized or buffered"
+  }]
+  eco_figures upsize_drivers $seconds
+} else {
+  set seconds [eco_step repair_design {
+    log_cmd global_route -start_incremental
+    repair_design_helper
+  }]
+  eco_figures repair_design $seconds
+}
 
 # ECO_SETUP_ARGS adds options to the setup repair. On the routed partition
 # (run r24) its rebuffering and its buffer removal each stopped the round
