@@ -449,6 +449,16 @@ Clock, power and scan
   and row-gated registers meet at one arrival. The rate loop's eight slot
   gates are clocked about 0.18 ns later at ss, through one buffer, for the
   threshold updates from the slot pointer.
+* At the top, after the tree is built, register clock pins far from their
+  leaf's driver move to a nearer net, and each clock gate's input moves to the
+  tree net whose arrival, with the gate's own subtree, meets the free
+  registers' mean (``flow/trig_top/cts_post.tcl``).
+* Both levels end with an ECO round on the routed database before the report
+  and GDS (``flow/common/eco.tcl``): the partition two rounds of sizing-only
+  setup repair, slew, capacitance and hold repair; the top one round that
+  gives each driver of a pin over its slew or capacitance limit the strongest
+  master of its family, or a buffer where it has none. Each round extracts the
+  wires in a session of its own and routes again only the nets it changed.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical
   straps over its own rows. Partitions have met1 rails and met4 straps, which
   the top joins from met5. The static IR drop of 3% is shared as 1.5% at the
