@@ -1,18 +1,18 @@
 name,figure,value
 pixel_stripe,bench_frame_cycles,8
 pixel_stripe,bench_trigger_latency_cycles,10
-pixel_stripe,cell_area_um2,327004
+pixel_stripe,cell_area_um2,328852
 pixel_stripe,core_area_um2,528762
 pixel_stripe,die_area_um2,546288
 pixel_stripe,excepted_endpoints,0
 pixel_stripe,exceptions,2
-pixel_stripe,hold_slack_ns,0.136854
+pixel_stripe,hold_slack_ns,0.149508
 pixel_stripe,period_ns,13.333
-pixel_stripe,power_mw,18.7363
-pixel_stripe,setup_slack_ns,-0.121913
+pixel_stripe,power_mw,18.7535
+pixel_stripe,setup_slack_ns,0.000513
 pixel_stripe,synth_cells,17430
 pixel_stripe,timed_endpoints,27246
-pixel_stripe,wire_length_um,1.25571e+06
+pixel_stripe,wire_length_um,1.25773e+06
 trig_top,bench_frame_cycles,8
 trig_top,bench_trigger_latency_cycles,10
 trig_top,cell_area_um2,264843
