@@ -290,5 +290,32 @@ an estimate.
      - 0
      - 0 router violations; 149 antenna nets without the rounds
      - as r27
+   * - r31
+     - trials on r29's and r30's routed layouts: the antenna round past DRT-1231, two ECO rounds on the partition, four ECO rounds on the top
+     - partition ECO to 6_1_fill (own extraction), top ECO to 6_1_fill; r30's top finished and signed off as a trial
+     - partition 0.000 after two ECO rounds (own extraction); r30's top +1.498 (trial)
+     - 0
+     - partition +0.146, top +0.086 (ff)
+     - 0
+     - 0 router violations; r30's top 0 antenna nets after the rounds; top ECO by upsizing 0 slew pins
+     - as r27
+   * - r32
+     - both levels, make signoff from a clean checkout of 6247ac2 (empty build folder), 2 h 36 min
+     - partition and top 6_final and full sign-off, byte for byte r29's
+     - as r29
+     - as r29
+     - as r29
+     - 0
+     - as r29
+     - as r27
+   * - r33
+     - both levels, make signoff on 15db6d4 with r29's build folder: partition taken on from its route (two ECO rounds), top from synthesis (re-tapped clock gates, antenna retry, upsizing ECO round)
+     - partition and top 6_final and full sign-off; partition SIGNOFF PASS
+     - partition +0.0005, top +0.871, flat +0.045
+     - 0
+     - partition +0.150, top +0.063 (ff)
+     - 0
+     - partition 0, clean; top 0 router violations, KLayout DRC and LVS clean, 3 antenna nets
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

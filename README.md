@@ -10,12 +10,12 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r29: the partitions in grey, the
+The picture shows the routed top of run r33: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
 (`flow/trig_top/image.py`) from the final layout's DEF and copied here.
-`doc/pixel_stripe_layout.png` shows the routed partition of run r29, made by
+`doc/pixel_stripe_layout.png` shows the routed partition of run r33, made by
 `make pixel_stripe-layout-image` from the flow's own picture.
 
 **Release 1.0 is commit `8911c8c`, and it is not signed off.** One
@@ -59,6 +59,22 @@ gives the top +1.026 ns of setup at ss, hold met and its port skew within
 the limit, with no router violation and one antenna net left; the partition
 misses setup by 0.122 ns on 48 endpoints and passes its clocks group.
 
+**The partition is signed off: `SIGNOFF PASS pixel_stripe` (run r33).**
+`make signoff` from a clean checkout of commit `6247ac2` (run r32, 2 h 36
+min) rebuilt run r29 byte for byte at both levels. Run r33 (`make signoff`
+on commit `15db6d4`, with r29's build folder, the partition taken on from
+its routed database, which r32 showed a clean checkout rebuilds unchanged)
+adds two ECO rounds on the routed partition, an upsizing ECO round on the
+routed top, the top's clock gates re-tapped on its built tree and an antenna
+round that goes on past a pin without access point. The partition meets
+setup at ss by 0.0005 ns and passes every check; the top meets setup
+(+0.871 ns) and hold (+0.063 ns at ff), passes its clocks group, routes with
+no violation and is DRC and LVS clean, and is `SIGNOFF OPEN` on 3 antenna
+nets, 1 slew pin at ss and the die-area goal. Flat timing now passes at both
+corners in both modes. A `make signoff` from a clean checkout of the commits
+after `6247ac2` has not been run; r33's figures rest on r32's evidence that
+such a run rebuilds the partition's route unchanged.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
@@ -71,15 +87,18 @@ from run r25 (a clean clone of commit `1c0c3f1`, with the slot budget of
 11.0 ns, whose partition is the one on `main`; the top of r25 is in
 `runs/r25_sram_abstract.rst`), and for both levels from run r29 (`make signoff` on commit `ca82f22`
 with run r28's build folder, the partition rebuilt from its placement,
-`runs/r29_both_levels_on_the_new_trees.rst`); the columns name
+`runs/r29_both_levels_on_the_new_trees.rst`), which run r32 rebuilt
+from a clean checkout of commit `6247ac2`, and for both levels from run r33
+(`make signoff` on commit `15db6d4` with r29's build folder, the partition
+taken on from its routed database, `runs/r33_partition_signed_off.rst`); the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition WNS -0.122 ns (48 endpoints, TNS -2.00 ns, threshold updates from the slot pointer; r25 -0.547 on 279); top +1.026 ns, met (r27 -1.747, r23 -0.775, release -0.901) | r29 |
-| hold at ff, 0.05 ns | met | partition +0.137 ns; top +0.091 ns at ff, +0.216 ns at tt (r27: +0.078, +0.042) | r29 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss fails, -0.079 ns (44 endpoints inside the partitions, TNS -1.18 ns; r27 -1.747); func at ff +4.456 ns setup, +0.091 ns hold; shift +5.830 ns at ss and +11.040 ns at ff: pass | r29 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +0.871 ns, met (r29 +1.026, r27 -1.747, release -0.901) | r33 |
+| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.063 ns at ff, +0.177 ns at tt (r29: +0.091, +0.216) | r33 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.045 ns setup, +0.467 ns hold; func at ff +4.492 ns, +0.063 ns; shift +6.417 ns at ss and +11.227 ns at ff: pass (r29 func at ss -0.079 ns on 44 endpoints inside the partitions) | r33 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -89,14 +108,14 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route and after each of three antenna rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r28, r29 |
-| antennas | clean | partition clean; top 1 net after three rounds (open; r28 5 after two, r27 157 with none, release 6) | r29 |
-| slew and capacitance | within the cells' limits | partition 0 slew and 1 capacitance pin (open; r25 16 and 1); top 21 slew and 1 capacitance pins at ss, none at tt and ff (open; r27 269 and 18) | r29 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt: pass; top 0.458 ns at ss, passes (r27 1.455), and clock slew 166 ps at tt on 6 pins (open) | r29 |
-| partition port budgets, all four instances | one budget per port | func: 11 of 708 over at ss, the west pair's func-mode scan ports (open; `dig_valid` and `dig_slot` pass with the slot budget of 11.0 ns), none at ff; shift: none over at either corner | r29, r18 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and the ECO round, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33 |
+| antennas | clean | partition clean; top 3 nets after three rounds and the ECO round's three (open; r29 1, r28 5 after two, r27 157 with none, release 6) | r33 |
+| slew and capacitance | within the cells' limits | partition 0 and 0; top 1 slew pin at ss (an SRAM address pin, 1.59 ns against 1.5), none at tt and ff, no capacitance pin (open; r29 21 and 1, r27 269 and 18) | r33 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.320 ns at ss, clock slew 125 ps at tt: pass (r29: top clock slew 166 ps on 6 pins) | r33 |
+| partition port budgets, all four instances | one budget per port | func: 12 of 708 over at ss, the west pair's func-mode scan ports, worst 7.038 ns against 6.0 (open; r29 11), none at ff; shift: none over at either corner | r33, r18 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.968% (17.4 mV) | r29 |
-| power | estimate | top 129.2 mW, an estimate since the SRAMs have a typical view only (r27: 136.9); each partition 18.74 mW (r25: 20.31) | r29 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.969% (17.4 mV) | r33 |
+| power | estimate | top 129.4 mW, an estimate since the SRAMs have a typical view only (r29: 129.2); each partition 18.75 mW | r33 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -275,20 +294,19 @@ ten passes with the SRAMs moved).
 
 Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
-with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28
-and r29), the partition's antennas, the top's setup and hold (run r29),
-flat timing in shift and in func at ff, the partition port budgets in
-shift (run r18), scan shift on the final netlists, the partition's clocks
-group and the top's port skew (run r29).
+with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28,
+r29 and r33), the whole of the partition's sign-off (`SIGNOFF PASS`, run
+r33), the top's setup and hold and its clocks group (run r33), flat timing
+at both corners in both modes (run r33), the partition port budgets in
+shift (run r18) and in func at ff, scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-the partition's setup at ss (-0.122 ns, run r29) and with it flat timing
-in func at ss (-0.079 ns); the top's last antenna net; slew and capacitance
-(the partition's one capacitance pin, the top's 21 slew and 1 capacitance
-pins at ss); the top's clock slew at tt on 6 pins and both levels' skew in
-the project's clock report; the partition port budgets of the west pair's
-scan ports in func at ss; the die-area goal and the top's start density,
-which the row of SRAMs sets.
+the top's last 3 antenna nets and 1 slew pin at ss (run r33); the
+project's clock report (both levels' skew, each partition's arrival
+against the top's registers, which the top's re-tap of its clock gates
+moved, and the SRAMs' clk1 against their capture registers); the partition
+port budgets of the west pair's scan ports in func at ss; the die-area goal
+and the top's start density, which the row of SRAMs sets.
 
 ## Use
 
