@@ -310,7 +310,7 @@ an estimate.
      - as r27
    * - r33
      - both levels, make signoff on 15db6d4 with r29's build folder: partition taken on from its route (two ECO rounds), top from synthesis (re-tapped clock gates, antenna retry, upsizing ECO round)
-     - partition and top 6_final and full sign-off; partition SIGNOFF PASS
+     - partition and top 6_final and full sign-off; partition SIGNOFF PASS; a second top ECO round on the final top as a trial: sign-off fails only the die-area goal (and the copy's record)
      - partition +0.0005, top +0.871, flat +0.045
      - 0
      - partition +0.150, top +0.063 (ff)

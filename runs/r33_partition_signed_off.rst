@@ -151,13 +151,45 @@ every partition's arrival off by more than 0.25 ns at ss, where r32 found
 only ``u_stripe1``. Flat timing across the levels passes at both corners
 and modes all the same (+0.045 ns at ss in func).
 
+Trial: a second ECO round on the top
+------------------------------------
+
+One more round of ``flow/common/eco.tcl`` with the top's settings and six
+antenna rounds on r33's final top, from sign-off's extraction of it, in a
+flow variant of its own; then the flow's report and GDS steps, and
+``signoff run`` with a copy of the top's configuration that reads the
+variant's files (own output folder; its name matches no pending row or
+record row):
+
+.. code-block:: text
+
+   start (sign-off)   slow setup -0.395 (flow SDC)  hold (ff) +0.063  slew 1  cap 0  antenna 3
+   upsizing           a buf_8 behind u_buffer2/u_ram/hold5232, which drives addr0[1]   slew 0
+   detailed_route     0 router violations, 3 antenna nets                        (247 s)
+   antenna rounds     1, 1, 0 antenna nets, slew 0, cap 0                        (293, 245, 211 s)
+
+   SIGNOFF FAIL trig_top_eco_t2 (not signed off): 28 passed; failed: goals, record
+     goals die_area_um2: 4.3526e+06 (at most 3.79e+06)
+     record: runs/signoff.csv has no row for trig_top_eco_t2
+     antenna nets: pass, 0 nets break an antenna rule
+     slew/func/ss_100C_1v60: pass, 0 pins over (worst u_buffer2/u_ram/u_macro/addr0[0] 1.335 ns)
+     capacitance/func/ss_100C_1v60: pass, 0 pins over
+     setup +0.871212 ns at ss, hold +0.063033 ns at ff; routing, KLayout DRC and LVS pass
+
+So the top's only miss left on that layout is the die-area goal, which is a
+listed miss. The second round is now in the flow (commit ``e8b52be``,
+``TOP_ECO_ANTENNA_ROUNDS = 3 6``); no ``make signoff`` has used it, and in
+the flow the second round extracts the wires itself rather than reading
+sign-off's extraction, so its start can differ from the trial's.
+
 Not done
 --------
 
-- The top's last three antenna nets and one slew pin: the ECO round's own
-  antenna rounds went from 7 to 3 nets, two of them on nets that its
-  buffers drive into SRAM data pins, and its diodes put the SRAM address pin
-  back over its slew limit; no further round was run.
+- The top's last three antenna nets and one slew pin in the flow's result:
+  the ECO round's own antenna rounds went from 7 to 3 nets, two of them on
+  nets that its buffers drive into SRAM data pins, and its diodes put the
+  SRAM address pin back over its slew limit; the second round above cleared
+  them on a trial, outside ``make signoff``.
 - The partition's clock pins were not tapped again to the top's new mean.
 - No sign-off of r33 comes from a clean checkout: r33 took r29's partition on
   from its route (which r32 showed a clean checkout rebuilds unchanged) and

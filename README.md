@@ -73,7 +73,12 @@ no violation and is DRC and LVS clean, and is `SIGNOFF OPEN` on 3 antenna
 nets, 1 slew pin at ss and the die-area goal. Flat timing now passes at both
 corners in both modes. A `make signoff` from a clean checkout of the commits
 after `6247ac2` has not been run; r33's figures rest on r32's evidence that
-such a run rebuilds the partition's route unchanged.
+such a run rebuilds the partition's route unchanged. After r33, commit
+`e8b52be` adds a second ECO round at the top: on r33's final top, as a trial
+outside `make signoff`, it left no antenna net and no slew pin, and the
+sign-off command, run on that layout with a copy of the top's configuration,
+failed only the die-area goal and its record (no rows for the copy); no
+`make signoff` has used it yet, so the figures below stay r33's.
 
 ## Targets and results
 
