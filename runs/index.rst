@@ -318,4 +318,14 @@ an estimate.
      - partition 0, clean; top 0 router violations, KLayout DRC and LVS clean, 3 antenna nets
      - as r27
 
+   * - r34
+     - top: the two ECO rounds of cec418b in r33's clone (trig_top-finish from the route, sign-off with --record); scripts not run
+     - top 6_final and full sign-off: SIGNOFF OPEN on the die-area goal alone
+     - top +0.871
+     - 0
+     - top +0.063 (ff)
+     - 0
+     - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
+     - as r27
+
 Function runs are recorded in ``doc/verification.rst``.

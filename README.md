@@ -74,11 +74,12 @@ nets, 1 slew pin at ss and the die-area goal. Flat timing now passes at both
 corners in both modes. A `make signoff` from a clean checkout of the commits
 after `6247ac2` has not been run; r33's figures rest on r32's evidence that
 such a run rebuilds the partition's route unchanged. After r33, commit
-`e8b52be` adds a second ECO round at the top: on r33's final top, as a trial
-outside `make signoff`, it left no antenna net and no slew pin, and the
-sign-off command, run on that layout with a copy of the top's configuration,
-failed only the die-area goal and its record (no rows for the copy); no
-`make signoff` has used it yet, so the figures below stay r33's.
+`e8b52be` adds a second ECO round at the top. Run r34 ran it in r33's clone
+(`make trig_top-finish` from the route, then the sign-off command with
+`--record`): **`SIGNOFF OPEN trig_top` on the die-area goal alone** (28
+passed; no antenna net, no slew or capacitance pin), with setup +0.871 ns
+and hold +0.063 ns. The project's scripts were not run again on r34's top,
+so their figures below stay r33's.
 
 ## Targets and results
 
@@ -114,8 +115,8 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
 | detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and the ECO round, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33 |
-| antennas | clean | partition clean; top 3 nets after three rounds and the ECO round's three (open; r29 1, r28 5 after two, r27 157 with none, release 6) | r33 |
-| slew and capacitance | within the cells' limits | partition 0 and 0; top 1 slew pin at ss (an SRAM address pin, 1.59 ns against 1.5), none at tt and ff, no capacitance pin (open; r29 21 and 1, r27 269 and 18) | r33 |
+| antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34 |
+| slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34 |
 | clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.320 ns at ss, clock slew 125 ps at tt: pass (r29: top clock slew 166 ps on 6 pins) | r33 |
 | partition port budgets, all four instances | one budget per port | func: 12 of 708 over at ss, the west pair's func-mode scan ports, worst 7.038 ns against 6.0 (open; r29 11), none at ff; shift: none over at either corner | r33, r18 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
@@ -301,13 +302,13 @@ Closed at both levels: function (bench, coverage, mutants, four-state run),
 equivalence, gate-level simulation, crossings, constraints, global routing
 with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28,
 r29 and r33), the whole of the partition's sign-off (`SIGNOFF PASS`, run
-r33), the top's setup and hold and its clocks group (run r33), flat timing
+r33), the top's setup, hold, clocks, antennas, slew and capacitance (runs
+r33 and r34: its sign-off is open on the die-area goal alone), flat timing
 at both corners in both modes (run r33), the partition port budgets in
 shift (run r18) and in func at ff, scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-the top's last 3 antenna nets and 1 slew pin at ss (run r33); the
-project's clock report (both levels' skew, each partition's arrival
+the project's clock report (both levels' skew, each partition's arrival
 against the top's registers, which the top's re-tap of its clock gates
 moved, and the SRAMs' clk1 against their capture registers); the partition
 port budgets of the west pair's scan ports in func at ss; the die-area goal
