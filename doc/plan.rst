@@ -160,10 +160,11 @@ They take 2.0 ns at the slow corner on the synthesized partition, which leaves
      - top input delay 5.3, buffers in the south strip and up to 800 um along
        it 3.2
    * - ``dig_valid``, ``dig_slot[2:0]``
-     - 10.0 ns (func), 26.0 ns (shift)
+     - 11.0 ns (func), 26.0 ns (shift)
      - one pin set at the south centre feeds all four partitions' south
-       pins along the south strip, up to 2.3 mm, 4.7; in shift the top pin's
-       20.0 and the route, up to 4.9 ns on the final top of run r17
+       pins along the south strip, up to 2.3 mm, 4.7; 10.0 until run r24,
+       which moved 1.0 ns from the partition's side to the top; in shift the
+       top pin's 20.0 and the route, up to 4.9 ns on the final top of run r17
    * - ``cfg_load``, ``cfg_index[2:0]``, ``cfg_value[15:0]``
      - 9.0 ns
      - register at the centre 0.6, up to 2.5 mm 3.0, fan-out to four
@@ -494,9 +495,13 @@ and the late arrival at each sink.
      - The setup uncertainty of 0.4 ns includes skew. At the fast corner
        the partition's insertion delay is about 0.4 of the slow one, so a
        tree that meets the slow limit comes to about 0.16 ns there.
-   * - partition arrival mismatch, the top's arrival at the partition's clock
-       pin plus the partition's own mean insertion delay, against the mean
-       arrival of the top's registers
+   * - partition arrival mismatch, the mean arrival at the partition's
+       registers against the mean arrival at the top's registers, both from
+       flat timing of the linked design. The partition's standalone
+       insertion is not used, because its own sign-off drives its clock port
+       from a buf_2: the pin's arrival plus that insertion put the partitions
+       0.36 to 0.93 ns late at ss on run r33, where flat timing of the same
+       tree (run r35's layouts) has them -0.13 to +0.28 ns off
      - 0.25 ns
      - 0.125 ns
      - Both levels count their port budgets from the mean register arrival,

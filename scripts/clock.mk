@@ -1,7 +1,7 @@
 # CLOCK TREE AND UTILIZATION
 # Every level, corner and mode of the final layout, one corner a session. The
-# partition runs first at each corner and mode, because the top counts its
-# effective arrival from the partition's own insertion delay.
+# top takes each partition's arrival from flat timing at the same corner and
+# mode (build/flat/MODE_CORNER/arrivals.txt), so make flat-timing runs first.
 CLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CLOCK_OUT ?= $(CLOCK_ROOT)/build/clock
 CLOCK_STRIPE_ODB ?= $(CLOCK_ROOT)/build/pixel_stripe/results/sky130hd/pixel_stripe/base/6_final.odb

@@ -60,15 +60,14 @@ set mismatch_max [setting CLOCK_MISMATCH_LIMIT $mismatch_limit($clock_corner)]
 # INPUTS
 set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$cell_corner($clock_corner).lib]
 set partition_lib build/$partition/views/${partition}_$clock_corner.lib
-set partition_insertion $clock_out/${partition}_${clock_corner}_$clock_mode.insertion
-set partition_insertion [setting CLOCK_PARTITION_INSERTION $partition_insertion]
+set flat_arrivals [setting CLOCK_FLAT_ARRIVALS build/flat/${clock_mode}_$clock_corner/arrivals.txt]
 if {$clock_level eq "trig_top"} {
   lappend libraries build/trig_top/sram/${sram_master}_TT_1p8V_25C.lib $partition_lib
 }
 set sdc_file constraints/${clock_level}_$clock_mode.sdc
 set layer_rc $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set inputs [list $clock_odb $sdc_file $layer_rc {*}$libraries]
-if {$clock_level eq "trig_top"} { lappend inputs $partition_insertion }
+if {$clock_level eq "trig_top"} { lappend inputs $flat_arrivals }
 foreach file $inputs {
   if {![file exists $file]} { fail_now "$file is missing" }
 }
@@ -174,15 +173,6 @@ foreach clock [lsort [dict keys $arrival]] {
   check "$clock skew" $skew $skew_max
 }
 
-# PARTITION INSERTION
-# The top reads the mean arrival that the partition's own session measured,
-# so a partition report must run first at the same corner and mode.
-if {$clock_level eq $partition} {
-  set handle [open $clock_out/$tag.insertion w]
-  puts $handle [format "%.4f" $register_mean(core_clk)]
-  close $handle
-}
-
 # Registers fed by the pins, directly or through a few levels of logic.
 proc capture_registers {pins} {
   global arrival sink_kind
@@ -214,13 +204,31 @@ proc capture_registers {pins} {
 }
 
 # PARTITIONS AT THE TOP
-# A partition's effective arrival is the top's arrival at its clock pin plus
-# its own mean insertion delay, compared with the mean of the top registers.
+# A partition's effective arrival is the mean arrival at its own registers in
+# the linked design, which flat timing measures at the same corner and mode
+# (make flat-timing comes first), compared with the mean of the top's
+# registers in the same session. The partition's standalone sign-off drives
+# its clock port from a buf_2, so its own mean insertion (3.207 ns at ss on
+# run r33's partition) is not what the top's tree gives it: flat timing of
+# run r34's layouts put u_stripe0's registers 0.102 ns before the top's mean
+# at ss, where the pin's arrival plus that insertion put them 0.472 ns after
+# it (run r33).
 if {$clock_level eq "trig_top"} {
-  set handle [open $partition_insertion]
-  set own [string trim [read $handle]]
+  if {[file mtime $flat_arrivals] < [file mtime $clock_odb]} {
+    fail_now "$flat_arrivals is older than $clock_odb: run make flat-timing first"
+  }
+  set handle [open $flat_arrivals]
+  set flat_text [read $handle]
   close $handle
-  if {![string is double -strict $own]} { fail_now "$partition_insertion holds no insertion delay" }
+  set flat_mean {}
+  foreach line [split $flat_text \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]]} {
+      fail_now "$flat_arrivals has a line that does not parse: $line"
+    }
+    dict set flat_mean [lindex $line 0] [lindex $line 2]
+  }
+  if {![dict exists $flat_mean top]} { fail_now "$flat_arrivals has no top line" }
   set model ""
   set handle [open $partition_lib]
   set text [read $handle]
@@ -230,16 +238,19 @@ if {$clock_level eq "trig_top"} {
   }
   puts ""
   puts "PARTITION ARRIVALS, NS"
-  puts "Own mean insertion $own (final layout), timing model max_clock_tree_path [expr {$model eq "" ? "absent" : $model}]"
+  puts "Registers' mean arrival from flat timing ($flat_arrivals), top registers [format %.3f [dict get $flat_mean top]]"
+  puts "Timing model max_clock_tree_path [expr {$model eq "" ? "absent" : $model}]"
+  puts "The pin's arrival is this session's; the others are flat timing's."
   puts [format "%-12s %10s %10s %10s %10s" instance "pin" effective "top mean" mismatch]
   set found 0
   dict for {pin time} [dict get $arrival core_clk] {
     if {[dict get $sink_kind $pin] ne "partition"} continue
     incr found
-    set effective [expr {$time + $own}]
-    set mismatch [expr {$effective - $register_mean(core_clk)}]
     set instance [file dirname $pin]
-    puts [format "%-12s %10.3f %10.3f %10.3f %10.3f" $instance $time $effective $register_mean(core_clk) $mismatch]
+    if {![dict exists $flat_mean $instance]} { fail_now "$flat_arrivals has no line for $instance" }
+    set effective [dict get $flat_mean $instance]
+    set mismatch [expr {$effective - [dict get $flat_mean top]}]
+    puts [format "%-12s %10.3f %10.3f %10.3f %10.3f" $instance $time $effective [dict get $flat_mean top] $mismatch]
     check "$instance arrival mismatch" $mismatch $mismatch_max abs
   }
   if {$found != 4} { fail_now "core_clk reaches $found partition clock pins, not 4" }

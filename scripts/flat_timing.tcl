@@ -18,6 +18,7 @@ set partition pixel_stripe
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set path_count 10
 file mkdir $flat_out
+file delete $flat_out/arrivals.txt
 set summary [open $flat_out/summary.txt w]
 
 proc note {line} {
@@ -251,6 +252,30 @@ foreach {name pin} [array get ::clock_arrival::chosen] {
 # the parasitics are read again to reach the SDC's loads, as in sign-off.
 read_parasitics
 check_annotation
+
+# PARTITION CLOCK ARRIVALS
+# The mean core_clk arrival at each partition's registers and at the top's,
+# taken as sign-off takes a latency (midway between early and late at the
+# active edge), for the clock report's partition check: only the linked
+# design sees where a partition's registers get the clock.
+set arrival_sums {}
+dict for {pin corners} [dict get [::clock_arrival::latencies {}] core_clk] {
+  set level [level_of [get_full_name $pin]]
+  set cell [[$pin instance] liberty_cell]
+  if {$level eq "top" && ($cell eq "NULL" || ![string match sky130_fd_sc_hd__* [$cell name]])} continue
+  dict lappend arrival_sums $level [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+set handle [open $flat_out/arrivals.txt w]
+puts $handle "# level registers mean_ns min_ns max_ns: core_clk at the registers, $flat_pair"
+foreach level [list top {*}$instances] {
+  if {![dict exists $arrival_sums $level]} { fail_now "core_clk reaches no register of $level" }
+  set values [lsort -real [dict get $arrival_sums $level]]
+  set level_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  puts $handle [format "%s %d %.4f %.4f %.4f" $level [llength $values] $level_mean [lindex $values 0] [lindex $values end]]
+  note [format "%s: core_clk at %s: %d registers, mean %.3f ns, %.3f to %.3f" \
+    $flat_pair $level [llength $values] $level_mean [lindex $values 0] [lindex $values end]]
+}
+close $handle
 
 # SLACK
 # A partition pin lies on every path between the levels, so the boundary is
