@@ -31,7 +31,9 @@ clock-report:
 	exit $$status
 
 # The self-test reads limits that no tree can meet and expects every check of
-# both levels to fail, so a crash or a skipped check does not pass it.
+# both levels to fail, so a crash or a skipped check does not pass it, and
+# gives the top a flat-timing arrivals file with a line that does not parse,
+# which must stop the report.
 CLOCK_SELFTEST := $(CLOCK_OUT)/selftest
 CLOCK_TIGHT := $(CLOCK_ROOT)/tests/cases/clock_limits_tightened.env
 
@@ -51,6 +53,16 @@ clock-report-selftest:
 	  fi; \
 	  echo "clock self-test passed for $$level: $$(grep '^Summary' $$log)"; \
 	done
+	printf 'top 4589 5.6621 5.0188 6.2746\nu_stripe0 6473 not-a-number 5.2109 5.8213\n' > $(CLOCK_SELFTEST)/arrivals_broken.txt
+	log=$(CLOCK_SELFTEST)/trig_top_broken_arrivals.log; \
+	if CLOCK_LEVEL=trig_top CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_OUT=$(CLOCK_SELFTEST) \
+	  CLOCK_FLAT_ARRIVALS=$(CLOCK_SELFTEST)/arrivals_broken.txt $(CLOCK_REPORT) > $$log 2>&1; then \
+	  echo "clock self-test FAILED: the top report passed a broken arrivals file"; exit 1; \
+	fi; \
+	if ! grep -q '^Clock check could not run: .*does not parse' $$log; then \
+	  tail -3 $$log; echo "clock self-test FAILED: the broken arrivals file did not stop the report"; exit 1; \
+	fi; \
+	echo "clock self-test passed: $$(grep '^Clock check could not run' $$log)"
 
 # Utilization is judged where it starts, on the floorplan with its scan flops,
 # and reported on the final layout.
