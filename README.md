@@ -81,6 +81,25 @@ passed; no antenna net, no slew or capacitance pin), with setup +0.871 ns
 and hold +0.063 ns. The project's scripts were not run again on r34's top,
 so their figures below stay r33's.
 
+**The landed flow now comes from a clean checkout.** Run r35
+(`runs/r35_clock_taps_and_scan_wires.rst`) is `make signoff` from a fresh
+clone of commit `c78072b` with an empty build folder (3 h 30 min): it rebuilt
+r33's partition and r34's top byte for byte (DEF, netlist and database; the
+SPEF and GDS differ in their dates alone) and gave **`SIGNOFF PASS
+pixel_stripe`** (28 passed) and **`SIGNOFF OPEN trig_top`** on the die-area
+goal alone (29 passed), with the project's scripts giving r33's figures.
+The clock report's partition check now takes each partition's arrival from
+flat timing of the linked design (commit `55459a1`), since the partition's
+own SDC drives its clock port from a `buf_2` and its standalone insertion
+put the partitions 0.36 to 0.93 ns late where the linked design has them
+-0.13 to +0.28 ns off. The branch `clock-blocks` taps the top's partition
+and SRAM clock pins after the tree, taps the tree again on the global
+route and times the partitions' scan wires against their budget in the
+flow: its run r36 met every partition budget and brought the SRAMs' `clk1`
+within 0.16 ns of their capture registers, but missed hold at ff by
+0.029 ns, and its run r37 stopped in the top's ECO round; neither is on
+`main`.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
@@ -96,7 +115,7 @@ with run r28's build folder, the partition rebuilt from its placement,
 `runs/r29_both_levels_on_the_new_trees.rst`), which run r32 rebuilt
 from a clean checkout of commit `6247ac2`, and for both levels from run r33
 (`make signoff` on commit `15db6d4` with r29's build folder, the partition
-taken on from its routed database, `runs/r33_partition_signed_off.rst`); the columns name
+taken on from its routed database, `runs/r33_partition_signed_off.rst`), all of which run r35 (`make signoff` from a clean checkout of commit `c78072b`) rebuilt unchanged with r34's top; the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
@@ -104,7 +123,7 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +0.871 ns, met (r29 +1.026, r27 -1.747, release -0.901) | r33 |
 | hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.063 ns at ff, +0.177 ns at tt (r29: +0.091, +0.216) | r33 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.045 ns setup, +0.467 ns hold; func at ff +4.492 ns, +0.063 ns; shift +6.417 ns at ss and +11.227 ns at ff: pass (r29 func at ss -0.079 ns on 44 endpoints inside the partitions) | r33 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.045 ns setup, +0.467 ns hold; func at ff +4.492 ns, +0.063 ns; shift +6.417 ns at ss and +11.227 ns at ff: pass (r29 func at ss -0.079 ns on 44 endpoints inside the partitions) | r33, r35 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -303,8 +322,9 @@ equivalence, gate-level simulation, crossings, constraints, global routing
 with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28,
 r29 and r33), the whole of the partition's sign-off (`SIGNOFF PASS`, run
 r33), the top's setup, hold, clocks, antennas, slew and capacitance (runs
-r33 and r34: its sign-off is open on the die-area goal alone), flat timing
-at both corners in both modes (run r33), the partition port budgets in
+r33 and r34: its sign-off is open on the die-area goal alone; run r35
+rebuilt both from a clean checkout), flat timing at both corners in both
+modes (runs r33 and r35), the partition port budgets in
 shift (run r18) and in func at ff, scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
@@ -333,7 +353,7 @@ ImageMagick's `convert` for the partition's picture.
 | `make check-budgets`, `make check-budgets-selftest` | every partition port of every instance against its budget |
 | `make scan-shift`, `make scan-shift-selftest` | a pattern through every scan chain of the placed netlists (final ones from `make signoff`), and its self-test |
 | `make flat-timing`, `make flat-timing-selftest` | both levels' final netlists and parasitics timed flat at both corners and modes |
-| `make clock-report`, `make utilization` | clock insertion, skew and slew at every corner and mode, and utilization at the start and at the end, each with a self-test |
+| `make clock-report`, `make utilization` | clock insertion, skew and slew at every corner and mode (each partition's arrival from `make flat-timing`, which runs first), and utilization at the start and at the end, each with a self-test |
 | `make signoff` | every level to GDS, the sign-off command at each and all the scripts above on the final layouts |
 | `make trig_top-finish`, `make pixel_stripe-views` | the top to GDS, and the partition to GDS with its views, one corner a session |
 | `make trig_top-sources`, `make trig_top-layout-image` | the IR-drop feed points and the layout picture, from the top's final layout |
