@@ -1,5 +1,5 @@
 Clean checkout, block clock taps, global-route taps and scan wires
-=================================================================
+==================================================================
 
 What was run
 ------------
