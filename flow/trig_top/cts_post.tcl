@@ -6,6 +6,7 @@ namespace eval ::clock_taps {
   variable fanout_limit 24
   variable slew_limit 0.22       ;# ns at ss, on any load of a net that is tapped
   variable sink_slew_limit 0.175 ;# ns at ss, under 0.15 at tt after global routing
+  variable block_slew_limit 0.70 ;# ns at ss, on a partition's clock pin
   variable buffer_cell sky130_fd_sc_hd__clkbuf_16
   variable passes 8
   variable buffers 0
@@ -88,6 +89,41 @@ proc ::clock_taps::mean {values} {
 }
 proc ::clock_taps::worst_slew {net} {
   tcl::mathfunc::max 0.0 {*}[lmap term [loads_of $net] { slew $term }]
+}
+# SLEW ON BLOCK MOVES
+# A tree buffer that a move leaves without loads is removed by the move's
+# prune, so it does not count.
+proc ::clock_taps::is_dead {inst} {
+  if {![is_buffer $inst] || [output_of $inst] eq ""} { return 0 }
+  foreach term [loads_of [[output_of $inst] getNet]] {
+    if {![is_dummy [$term getInst]]} { return 0 }
+  }
+  return 1
+}
+# Register and gate clock pins, held to slew_limit.
+proc ::clock_taps::worst_register_slew {net} {
+  set values {0.0}
+  foreach term [loads_of $net] {
+    set inst [$term getInst]
+    if {![[$inst getMaster] isBlock] && ![is_buffer $inst]} { lappend values [slew $term] }
+  }
+  tcl::mathfunc::max {*}$values
+}
+# Block pins and the tree buffers beside them, held to block_slew_limit.
+# Sign-off's clock slew check counts register pins only (4,638 of the 4,650
+# clock pins of run r34), and the partition's own sign-off drives its clock
+# port from a buf_2, which gives its root buffers 0.73 ns of slew at ss (run
+# r33's partition with its flow extraction). A partition pin stands up to
+# 560 um from its leaf driver, so the leaf's tree buffers share its
+# transition (0.36 ns at ss on delaybuf_37_core_clk beside u_stripe0, run
+# r33's tree by the placement estimate).
+proc ::clock_taps::worst_block_slew {net} {
+  set values {0.0}
+  foreach term [loads_of $net] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock] || ([is_buffer $inst] && ![is_dead $inst])} { lappend values [slew $term] }
+  }
+  tcl::mathfunc::max {*}$values
 }
 proc ::clock_taps::branch_late {gate target} {
   lassign [walk [[$gate findITerm GCLK] getNet]] - - gated
@@ -197,6 +233,161 @@ proc ::clock_taps::retap_gates {root} {
   llength $moves
 }
 
+# BLOCK CLOCK PINS
+# A block's clock pin is judged by where its own registers see the clock: a
+# partition's pin arrival plus the insertion delay of its timing model, an
+# SRAM's read clock clk1 by the registers that capture its dout1.
+proc ::clock_taps::pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The model's max_clock_tree_path for a rising clock, from the slow Liberty
+# of the partition that the flow loads.
+proc ::clock_taps::model_insertion {master} {
+  foreach lib $::env(SLOW_MACRO_LIBS) {
+    if {[file tail $lib] ne "${master}_slow.lib"} continue
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      return $value
+    }
+    error "clock_taps: $lib has no max_clock_tree_path"
+  }
+  error "clock_taps: no slow Liberty of $master in SLOW_MACRO_LIBS"
+}
+
+# Every register clock pin of the tree, free or behind a gate.
+proc ::clock_taps::all_sinks {root} {
+  lassign [walk $root] - gates sinks
+  set found {}
+  foreach term $sinks { dict set found [$term getName] $term }
+  foreach gate $gates {
+    lassign [walk [[$gate findITerm GCLK] getNet]] - - gated
+    foreach term $gated { dict set found [$term getName] $term }
+  }
+  return $found
+}
+
+# The registers that the pins feed, directly or through up to eight levels of
+# logic, found as the clock report finds them.
+proc ::clock_taps::capture_sinks {pins registers} {
+  set found {}
+  set seen {}
+  set frontier $pins
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach pin $frontier {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set clocked 0
+        foreach term [$inst getITerms] {
+          if {[dict exists $registers [$term getName]]} {
+            lappend found $term
+            set clocked 1
+          }
+        }
+        if {!$clocked && ![[$inst getMaster] isBlock]} {
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} { lappend next $term }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Each block clock pin that misses its wanted arrival by more than the
+# tolerance moves to the tree net whose arrival is nearest the wanted one,
+# within reach of the pin, and stays there if the miss shrinks and no slew is
+# spoilt.
+proc ::clock_taps::retap_blocks {root} {
+  variable tolerance
+  variable reach
+  variable fanout_limit
+  variable slew_limit
+  variable block_slew_limit
+  variable removed
+  lassign [walk $root] nets - sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+  set registers [all_sinks $root]
+
+  set pins {}
+  foreach net $nets {
+    foreach term [loads_of $net] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock]} continue
+      set pin [[$term getMTerm] getName]
+      if {[string match sky130_sram_* [$master getName]]} {
+        if {$pin ne "clk1"} continue
+        set dout {}
+        foreach other [$inst getITerms] {
+          if {[string match dout1* [[$other getMTerm] getName]]} { lappend dout $other }
+        }
+        set captures [capture_sinks $dout $registers]
+        if {![llength $captures]} { error "clock_taps: no capture register for [$inst getName]/dout1" }
+        lappend pins $term [mean [lmap capture $captures { arrival $capture }]] "its capture registers"
+      } else {
+        lappend pins $term [expr {$target - [model_insertion [$master getName]]}] "the register mean less the model's insertion"
+      }
+    }
+  }
+
+  set candidates {}
+  foreach net $nets {
+    if {[driver_of $net] eq ""} continue
+    set loads [loads_of $net]
+    if {[llength $loads] >= $fanout_limit} continue
+    set end [mean [lmap term $loads { arrival $term }]]
+    if {$end ne "" && [worst_register_slew $net] <= $slew_limit} { lappend candidates $net $end }
+  }
+
+  set kept 0
+  foreach {term want reason} $pins {
+    set name [$term getName]
+    set late [expr {[arrival $term] - $want}]
+    puts [format "Block pin %s: %.3f ns wanted (%s), %+.3f ns off" $name $want $reason $late]
+    if {abs($late) <= $tolerance} continue
+    lassign [pin_location $term] x y
+    set old [$term getNet]
+    set ranked {}
+    foreach {net end} $candidates {
+      if {[dict exists $removed $net] || $net eq $old} continue
+      lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+      if {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 > $reach} continue
+      lappend ranked [list [expr {abs($end - $want)}] $net]
+    }
+    set done 0
+    foreach choice [lrange [lsort -real -index 0 $ranked] 0 2] {
+      set net [lindex $choice 1]
+      move $term $net
+      update
+      set now [expr {[arrival $term] - $want}]
+      if {abs($now) < abs($late) - 0.03 && [worst_register_slew $net] <= $slew_limit
+          && [worst_block_slew $net] <= $block_slew_limit} {
+        puts [format "Moved %s from %s to %s, %+.3f -> %+.3f ns" $name [$old getName] [$net getName] $late $now]
+        prune $old
+        update
+        incr kept
+        set done 1
+        break
+      }
+      move $term $old
+      update
+    }
+    if {!$done} { puts "Kept $name on [$old getName]: no tree net within reach brings it nearer" }
+  }
+  puts "Block pass: $kept of [expr {[llength $pins] / 3}] block clock pins moved"
+}
+
 # A register far from its net's driver is moved to a nearer net of its own
 # branch, or else gets a buffer beside it.
 proc ::clock_taps::mend_slew {root} {
@@ -274,6 +465,19 @@ set clock_root [[ord::get_db_block] findNet core_clk]
 for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
   if {![::clock_taps::retap_gates $clock_root]} break
 }
+
+# BLOCK CLOCK PINS
+# The tree builder balances each partition's pin by the model's insertion
+# against the register mean before the gates above move it, and it put
+# u_stripe1 behind one more delay buffer than u_stripe0 on the same leaf:
+# flat timing of run r34's layouts saw u_stripe1's registers 0.279 ns after the top's
+# at ss. The SRAMs' four clk1 pins hang on one leaf net across 1.1 mm of the
+# south strip, 1.03 to 1.48 ns after their capture registers at ss (run r33).
+# The SRAM latches its read address on the falling edge and its read data
+# reach the capture registers half a cycle later, so an earlier clk1 gives
+# the read path its time and takes it from the address path, which had more
+# than 8 ns of slack (run r34).
+::clock_taps::retap_blocks $clock_root
 
 # The moves change the loads of the nets that they join, so the slew is
 # checked again.
