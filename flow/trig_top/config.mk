@@ -94,6 +94,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # edges are aligned to the same grid (row.tcl).
 export GRT_GRID_ORIGIN = 0 1940
 
+# The top's hook taps the clock tree again on the global route's parasitics
+# and then repairs antennas as the common hook does (global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_post.tcl
+
 # At a ratio margin of 30 the repair after global routing found 543 pins
 # near the limit, inserted 2,594 diodes in two rounds in the strip, and the
 # rerouted strip overflowed (GRT-0232, trial of run r12), so run r13 had a

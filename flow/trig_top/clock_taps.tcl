@@ -1,0 +1,457 @@
+# CLOCK TAPS
+# Procedures that move clock pins between the nets of the built core_clk
+# tree, for cts_post.tcl on the placement's parasitics and for
+# global_route_post.tcl on the global route's. The arrivals need the
+# sign-off command's clock procedures (/opt/signoff/sdc.tcl).
+namespace eval ::clock_taps {
+  variable corner slow
+  variable parasitics placement  ;# or global_routing, inside an incremental route
+  variable tolerance 0.08        ;# ns, a branch's mean against the free registers'
+  variable reach 400.0           ;# um, from a gate to the driver of its new net
+  variable sink_reach 150.0      ;# um, from a register to the driver of its new net
+  variable fanout_limit 24
+  variable slew_limit 0.22       ;# ns at ss, on any load of a net that is tapped
+  variable sink_slew_limit 0.175 ;# ns at ss, under 0.15 at tt after global routing
+  variable block_slew_limit 0.70 ;# ns at ss, on a partition's clock pin
+  variable buffer_cell sky130_fd_sc_hd__clkbuf_16
+  variable passes 8
+  variable buffers 0
+  variable removed {}
+  variable tried {}
+}
+
+# NETLIST WALKS
+proc ::clock_taps::is_buffer {inst} {
+  regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]
+}
+proc ::clock_taps::is_gate {inst} { string match *dlclkp* [[$inst getMaster] getName] }
+proc ::clock_taps::is_dummy {inst} { string match clkload* [$inst getName] }
+
+proc ::clock_taps::output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { return $term }
+  }
+  return ""
+}
+proc ::clock_taps::input_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { return $term }
+  }
+  return ""
+}
+proc ::clock_taps::driver_of {net} {
+  foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
+  return ""
+}
+proc ::clock_taps::loads_of {net} {
+  set loads {}
+  foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend loads $term } }
+  return $loads
+}
+
+# The tree's nets below a net as far as the next clock gates, those gates,
+# and the register clock pins on the way.
+proc ::clock_taps::walk {root} {
+  set nets {}
+  set gates {}
+  set sinks {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach term [loads_of $net] {
+      set inst [$term getInst]
+      if {[is_dummy $inst]} continue
+      if {[is_gate $inst]} {
+        if {[[$term getMTerm] getName] eq "CLK"} { lappend gates $inst }
+      } elseif {[is_buffer $inst] && [output_of $inst] ne ""} {
+        lappend queue [[output_of $inst] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend sinks $term
+      }
+    }
+  }
+  list $nets $gates $sinks
+}
+
+# TIMING
+# Arrivals are taken as sign-off takes them, midway between early and late
+# at the rising edge.
+proc ::clock_taps::arrival {iterm} {
+  variable corner
+  set pin [get_pins [$iterm getName]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found core_clk $corner]} { return "" }
+  expr {[dict get $found core_clk $corner] * 1e9}
+}
+proc ::clock_taps::slew {iterm} {
+  set value [get_property [get_pins [$iterm getName]] slew_max]
+  expr {$value eq "" ? 0.0 : $value}
+}
+proc ::clock_taps::mean {values} {
+  set values [lsearch -all -inline -not $values {}]
+  if {![llength $values]} { return "" }
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc ::clock_taps::worst_slew {net} {
+  tcl::mathfunc::max 0.0 {*}[lmap term [loads_of $net] { slew $term }]
+}
+# SLEW ON BLOCK MOVES
+# A tree buffer that a move leaves without loads is removed by the move's
+# prune, so it does not count.
+proc ::clock_taps::is_dead {inst} {
+  if {![is_buffer $inst] || [output_of $inst] eq ""} { return 0 }
+  foreach term [loads_of [[output_of $inst] getNet]] {
+    if {![is_dummy [$term getInst]]} { return 0 }
+  }
+  return 1
+}
+# Register and gate clock pins, held to slew_limit.
+proc ::clock_taps::worst_register_slew {net} {
+  set values {0.0}
+  foreach term [loads_of $net] {
+    set inst [$term getInst]
+    if {![[$inst getMaster] isBlock] && ![is_buffer $inst]} { lappend values [slew $term] }
+  }
+  tcl::mathfunc::max {*}$values
+}
+# Block pins and the tree buffers beside them, held to block_slew_limit.
+# Sign-off's clock slew check counts register pins only (4,638 of the 4,650
+# clock pins of run r34), and the partition's own sign-off drives its clock
+# port from a buf_2, which gives its root buffers 0.73 ns of slew at ss (run
+# r33's partition with its flow extraction). A partition pin stands up to
+# 560 um from its leaf driver, so the leaf's tree buffers share its
+# transition (0.36 ns at ss on delaybuf_37_core_clk beside u_stripe0, run
+# r33's tree by the placement estimate).
+proc ::clock_taps::worst_block_slew {net} {
+  set values {0.0}
+  foreach term [loads_of $net] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock] || ([is_buffer $inst] && ![is_dead $inst])} { lappend values [slew $term] }
+  }
+  tcl::mathfunc::max {*}$values
+}
+proc ::clock_taps::branch_late {gate target} {
+  lassign [walk [[$gate findITerm GCLK] getNet]] - - gated
+  expr {[mean [lmap term $gated { arrival $term }]] - $target}
+}
+# On the global route the moved nets are routed again before they are
+# timed, and the route stays incremental for the next moves.
+proc ::clock_taps::update {} {
+  variable parasitics
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+  }
+  estimate_parasitics -$parasitics
+  sta::worst_slack_cmd max
+}
+
+# EDITS
+proc ::clock_taps::distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {(abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}
+}
+proc ::clock_taps::move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A tree buffer that is left with dummy loads only is removed, and so on up
+# the tree.
+proc ::clock_taps::prune {net} {
+  variable removed
+  while {$net ne "NULL" && ![dict exists $removed $net]} {
+    foreach term [loads_of $net] { if {![is_dummy [$term getInst]]} return }
+    set driver [driver_of $net]
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} return
+    foreach term [loads_of $net] { odb::dbInst_destroy [$term getInst] }
+    set input [[input_of $inst] getNet]
+    puts "Removed [$inst getName]"
+    odb::dbInst_destroy $inst
+    dict set removed $net 1
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# One pass over the gates: each late or early branch is moved to the net that
+# should bring it nearest the target, all moves are timed together, and those
+# that missed or spoilt a slew are taken back and not tried again.
+proc ::clock_taps::retap_gates {root} {
+  variable tolerance
+  variable reach
+  variable fanout_limit
+  variable slew_limit
+  variable removed
+  variable tried
+  lassign [walk $root] nets gates sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+
+  set candidates {}
+  foreach net $nets {
+    if {[driver_of $net] eq ""} continue
+    set loads [loads_of $net]
+    if {[llength $loads] >= $fanout_limit} continue
+    set end [mean [lmap term $loads { arrival $term }]]
+    if {$end ne "" && [worst_slew $net] <= $slew_limit} { lappend candidates $net $end }
+  }
+
+  set moves {}
+  set worst 0.0
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set late [branch_late $gate $target]
+    if {abs($late) <= $tolerance} continue
+    set worst [expr {max($worst, abs($late))}]
+    set want [expr {[arrival $clock] - $late}]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_error [expr {abs($late) - 0.05}]
+    foreach {net end} $candidates {
+      if {[dict exists $removed $net] || $net eq [$clock getNet] || [dict exists $tried $gate $net]} continue
+      if {[distance [[driver_of $net] getInst] $x $y] > $reach} continue
+      set error [expr {abs($end - $want)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      dict set tried $gate $best 1
+      lappend moves $gate $clock [$clock getNet] $best $late
+      move $clock $best
+    }
+  }
+  update
+
+  set kept {}
+  set taken_back {}
+  foreach {gate clock old net late} $moves {
+    set now [branch_late $gate $target]
+    if {abs($now) < abs($late) - 0.03 && [worst_slew $net] <= $slew_limit} {
+      puts [format "Moved %s from %s to %s, branch %+.3f -> %+.3f ns" [$gate getName] [$old getName] [$net getName] $late $now]
+      lappend kept $old
+    } else {
+      lappend taken_back $clock $old
+    }
+  }
+  foreach {clock old} $taken_back { move $clock $old }
+  foreach old $kept { prune $old }
+  update
+  puts [format "Gate pass: target %.3f ns, worst branch %.3f ns, %d of %d moves kept" \
+    $target $worst [llength $kept] [expr {[llength $moves] / 5}]]
+  llength $moves
+}
+
+# BLOCK CLOCK PINS
+# A block's clock pin is judged by where its own registers see the clock: a
+# partition's pin arrival plus the insertion delay of its timing model, an
+# SRAM's read clock clk1 by the registers that capture its dout1.
+proc ::clock_taps::pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The model's max_clock_tree_path for a rising clock, from the slow Liberty
+# of the partition that the flow loads.
+proc ::clock_taps::model_insertion {master} {
+  foreach lib $::env(SLOW_MACRO_LIBS) {
+    if {[file tail $lib] ne "${master}_slow.lib"} continue
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      return $value
+    }
+    error "clock_taps: $lib has no max_clock_tree_path"
+  }
+  error "clock_taps: no slow Liberty of $master in SLOW_MACRO_LIBS"
+}
+
+# Every register clock pin of the tree, free or behind a gate.
+proc ::clock_taps::all_sinks {root} {
+  lassign [walk $root] - gates sinks
+  set found {}
+  foreach term $sinks { dict set found [$term getName] $term }
+  foreach gate $gates {
+    lassign [walk [[$gate findITerm GCLK] getNet]] - - gated
+    foreach term $gated { dict set found [$term getName] $term }
+  }
+  return $found
+}
+
+# The registers that the pins feed, directly or through up to eight levels of
+# logic, found as the clock report finds them.
+proc ::clock_taps::capture_sinks {pins registers} {
+  set found {}
+  set seen {}
+  set frontier $pins
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach pin $frontier {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set clocked 0
+        foreach term [$inst getITerms] {
+          if {[dict exists $registers [$term getName]]} {
+            lappend found $term
+            set clocked 1
+          }
+        }
+        if {!$clocked && ![[$inst getMaster] isBlock]} {
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} { lappend next $term }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Each block clock pin that misses its wanted arrival by more than the
+# tolerance moves to the tree net whose arrival is nearest the wanted one,
+# within reach of the pin, and stays there if the miss shrinks and no slew is
+# spoilt.
+proc ::clock_taps::retap_blocks {root} {
+  variable tolerance
+  variable reach
+  variable fanout_limit
+  variable slew_limit
+  variable block_slew_limit
+  variable removed
+  lassign [walk $root] nets - sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+  set registers [all_sinks $root]
+
+  set pins {}
+  foreach net $nets {
+    foreach term [loads_of $net] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock]} continue
+      set pin [[$term getMTerm] getName]
+      if {[string match sky130_sram_* [$master getName]]} {
+        if {$pin ne "clk1"} continue
+        set dout {}
+        foreach other [$inst getITerms] {
+          if {[string match dout1* [[$other getMTerm] getName]]} { lappend dout $other }
+        }
+        set captures [capture_sinks $dout $registers]
+        if {![llength $captures]} { error "clock_taps: no capture register for [$inst getName]/dout1" }
+        lappend pins $term [mean [lmap capture $captures { arrival $capture }]] "its capture registers"
+      } else {
+        lappend pins $term [expr {$target - [model_insertion [$master getName]]}] "the register mean less the model's insertion"
+      }
+    }
+  }
+
+  set candidates {}
+  foreach net $nets {
+    if {[driver_of $net] eq ""} continue
+    set loads [loads_of $net]
+    if {[llength $loads] >= $fanout_limit} continue
+    set end [mean [lmap term $loads { arrival $term }]]
+    if {$end ne "" && [worst_register_slew $net] <= $slew_limit} { lappend candidates $net $end }
+  }
+
+  set kept 0
+  foreach {term want reason} $pins {
+    set name [$term getName]
+    set late [expr {[arrival $term] - $want}]
+    puts [format "Block pin %s: %.3f ns wanted (%s), %+.3f ns off" $name $want $reason $late]
+    if {abs($late) <= $tolerance} continue
+    lassign [pin_location $term] x y
+    set old [$term getNet]
+    set ranked {}
+    foreach {net end} $candidates {
+      if {[dict exists $removed $net] || $net eq $old} continue
+      lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+      if {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 > $reach} continue
+      lappend ranked [list [expr {abs($end - $want)}] $net]
+    }
+    set done 0
+    foreach choice [lrange [lsort -real -index 0 $ranked] 0 2] {
+      set net [lindex $choice 1]
+      move $term $net
+      update
+      set now [expr {[arrival $term] - $want}]
+      if {abs($now) < abs($late) - 0.03 && [worst_register_slew $net] <= $slew_limit
+          && [worst_block_slew $net] <= $block_slew_limit} {
+        puts [format "Moved %s from %s to %s, %+.3f -> %+.3f ns" $name [$old getName] [$net getName] $late $now]
+        prune $old
+        update
+        incr kept
+        set done 1
+        break
+      }
+      move $term $old
+      update
+    }
+    if {!$done} { puts "Kept $name on [$old getName]: no tree net within reach brings it nearer" }
+  }
+  puts "Block pass: $kept of [expr {[llength $pins] / 3}] block clock pins moved"
+}
+
+# A register far from its net's driver is moved to a nearer net of its own
+# branch, or else gets a buffer beside it.
+proc ::clock_taps::mend_slew {root} {
+  variable sink_slew_limit
+  variable sink_reach
+  variable fanout_limit
+  variable buffer_cell
+  variable buffers
+  lassign [walk $root] nets gates sinks
+  set branches [list $nets $sinks]
+  foreach gate $gates {
+    lassign [walk [[$gate findITerm GCLK] getNet]] gated_nets - gated
+    lappend branches $gated_nets $gated
+  }
+  foreach {branch_nets branch_sinks} $branches {
+    foreach sink $branch_sinks {
+      set before [slew $sink]
+      if {$before <= $sink_slew_limit} continue
+      set inst [$sink getInst]
+      lassign [$inst getLocation] x y
+      set old [$sink getNet]
+      set ranked {}
+      foreach net $branch_nets {
+        set driver [driver_of $net]
+        if {$net eq $old || $driver eq ""} continue
+        set far [distance [$driver getInst] $x $y]
+        if {$far > $sink_reach || [llength [loads_of $net]] >= $fanout_limit} continue
+        lappend ranked [list $far $net]
+      }
+      set done 0
+      foreach choice [lrange [lsort -real -index 0 $ranked] 0 2] {
+        set net [lindex $choice 1]
+        move $sink $net
+        update
+        if {[slew $sink] <= $sink_slew_limit} {
+          puts [format "Moved %s from %s to %s, slew %.3f -> %.3f ns" [$inst getName] [$old getName] [$net getName] $before [slew $sink]]
+          set done 1
+          break
+        }
+        move $sink $old
+        update
+      }
+      if {!$done} {
+        incr buffers
+        set name clkbuf_slew_${buffers}_core_clk
+        insert_buffer -load_pins [get_pins [$sink getName]] -buffer_cell $buffer_cell \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name $name -net_name clknet_slew_${buffers}_core_clk
+        update
+        puts [format "Buffered %s by %s, slew %.3f -> %.3f ns" [$inst getName] $name $before [slew $sink]]
+      }
+    }
+  }
+}

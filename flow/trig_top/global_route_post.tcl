@@ -1,0 +1,27 @@
+# CLOCK TAPS ON THE GLOBAL ROUTE
+# The tree's gated branches and block pins are tapped after the tree on the
+# placement's parasitics (cts_post.tcl), which put every gated branch within
+# 0.08 ns of the free registers' mean at ss. On the global route of the same
+# tree (run r33) the branches stood -0.494 to +0.406 ns off: u_buffer1's
+# four column branches early, the readout's six and the matchers late, and
+# sign-off's extraction agreed (top skew 1.689 ns at ss, run r33). The same
+# passes therefore run again on the global route's parasitics, in an
+# incremental route that routes each move's nets again before they are
+# timed. They only move clock pins between existing tree nets and remove
+# tree buffers left without loads, so no cell is placed.
+source [file join [file dirname [info script]] clock_taps.tcl]
+source /opt/signoff/sdc.tcl
+set ::clock_taps::parasitics global_routing
+set clock_root [[ord::get_db_block] findNet core_clk]
+global_route -start_incremental
+::clock_taps::update
+for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
+  if {![::clock_taps::retap_gates $clock_root]} break
+}
+::clock_taps::retap_blocks $clock_root
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+source [file join [file dirname [info script]] .. common global_route_post.tcl]
