@@ -453,11 +453,18 @@ Clock, power and scan
 * At the top, after the tree is built, register clock pins far from their
   leaf's driver move to a nearer net, and each clock gate's input moves to the
   tree net whose arrival, with the gate's own subtree, meets the free
-  registers' mean (``flow/trig_top/cts_post.tcl``).
-* Both levels end with an ECO round on the routed database before the report
+  registers' mean. Then each partition's clock pin moves to the net that
+  brings its arrival plus its model's insertion nearest that mean, and each
+  SRAM's ``clk1`` to the net nearest the mean of its capture registers
+  (``flow/trig_top/cts_post.tcl``). The gate and block passes run again on
+  the global route's parasitics, which see the gated branches as sign-off's
+  extraction does (``flow/trig_top/global_route_post.tcl``); both take only
+  nets of the built tree within reach, so a branch with no net of the right
+  arrival nearby stays off.
+* Both levels end with ECO rounds on the routed database before the report
   and GDS (``flow/common/eco.tcl``): the partition two rounds of sizing-only
-  setup repair, slew, capacitance and hold repair; the top one round that
-  gives each driver of a pin over its slew or capacitance limit the strongest
+  setup repair, slew, capacitance and hold repair; the top two rounds that
+  give each driver of a pin over its slew or capacitance limit the strongest
   master of its family, or a buffer where it has none. Each round extracts the
   wires in a session of its own and routes again only the nets it changed.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical

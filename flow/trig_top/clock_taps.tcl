@@ -13,8 +13,12 @@ namespace eval ::clock_taps {
   variable slew_limit 0.22       ;# ns at ss, on any load of a net that is tapped
   variable sink_slew_limit 0.175 ;# ns at ss, under 0.15 at tt after global routing
   variable block_slew_limit 0.70 ;# ns at ss, on a partition's clock pin
+  variable buffer_slew_limit 0.35 ;# ns at ss, on a tree buffer of a net that a gate joins
   variable buffer_cell sky130_fd_sc_hd__clkbuf_16
-  variable passes 8
+  variable passes 16
+  variable delay_cell sky130_fd_sc_hd__clkbuf_2
+  variable delay_limit 4         ;# buffers added before one gate
+  variable inserted 0            ;# cells added since the last legalization
   variable buffers 0
   variable removed {}
   variable tried {}
@@ -115,6 +119,28 @@ proc ::clock_taps::worst_register_slew {net} {
   }
   tcl::mathfunc::max {*}$values
 }
+# A net that a gate joins: its register and gate pins within slew_limit,
+# its tree buffers within buffer_slew_limit. Sign-off's clock slew check
+# counts register pins only, and a tree buffer takes a slower edge with a
+# small change in its delay, which the passes time. On run r33's tree the
+# late branches' nearest nets of the right arrival were tree nets at
+# 0.219 ns, which any gate took over 0.22.
+proc ::clock_taps::slew_fits {net} {
+  variable slew_limit
+  variable buffer_slew_limit
+  set registers 0.0
+  set buffers 0.0
+  foreach term [loads_of $net] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock] || [is_dead $inst]} continue
+    if {[is_buffer $inst]} {
+      set buffers [expr {max($buffers, [slew $term])}]
+    } else {
+      set registers [expr {max($registers, [slew $term])}]
+    }
+  }
+  expr {$registers <= $slew_limit && $buffers <= $buffer_slew_limit}
+}
 # Block pins and the tree buffers beside them, held to block_slew_limit.
 # Sign-off's clock slew check counts register pins only (4,638 of the 4,650
 # clock pins of run r34), and the partition's own sign-off drives its clock
@@ -139,7 +165,12 @@ proc ::clock_taps::branch_late {gate target} {
 # timed, and the route stays incremental for the next moves.
 proc ::clock_taps::update {} {
   variable parasitics
+  variable inserted
   if {$parasitics eq "global_routing"} {
+    if {$inserted} {
+      detailed_placement
+      set inserted 0
+    }
     global_route -end_incremental -allow_congestion
     global_route -start_incremental
   }
@@ -196,10 +227,13 @@ proc ::clock_taps::retap_gates {root} {
     set loads [loads_of $net]
     if {[llength $loads] >= $fanout_limit} continue
     set end [mean [lmap term $loads { arrival $term }]]
-    if {$end ne "" && [worst_slew $net] <= $slew_limit} { lappend candidates $net $end }
+    if {$end ne "" && [slew_fits $net]} { lappend candidates $net $end }
   }
 
+  # A net takes one new gate a pass, so that gates of the same block do not
+  # all join the best net together, spoil its slew and lose it for good.
   set moves {}
+  set joined {}
   set worst 0.0
   foreach gate $gates {
     set clock [$gate findITerm CLK]
@@ -212,6 +246,7 @@ proc ::clock_taps::retap_gates {root} {
     set best_error [expr {abs($late) - 0.05}]
     foreach {net end} $candidates {
       if {[dict exists $removed $net] || $net eq [$clock getNet] || [dict exists $tried $gate $net]} continue
+      if {[dict exists $joined $net]} continue
       if {[distance [[driver_of $net] getInst] $x $y] > $reach} continue
       set error [expr {abs($end - $want)}]
       if {$error < $best_error} {
@@ -221,6 +256,7 @@ proc ::clock_taps::retap_gates {root} {
     }
     if {$best ne ""} {
       dict set tried $gate $best 1
+      dict set joined $best 1
       lappend moves $gate $clock [$clock getNet] $best $late
       move $clock $best
     }
@@ -231,7 +267,7 @@ proc ::clock_taps::retap_gates {root} {
   set taken_back {}
   foreach {gate clock old net late} $moves {
     set now [branch_late $gate $target]
-    if {abs($now) < abs($late) - 0.03 && [worst_slew $net] <= $slew_limit} {
+    if {abs($now) < abs($late) - 0.03 && [slew_fits $net]} {
       puts [format "Moved %s from %s to %s, branch %+.3f -> %+.3f ns" [$gate getName] [$old getName] [$net getName] $late $now]
       lappend kept $old
     } else {
@@ -244,6 +280,71 @@ proc ::clock_taps::retap_gates {root} {
   puts [format "Gate pass: target %.3f ns, worst branch %.3f ns, %d of %d moves kept" \
     $target $worst [llength $kept] [expr {[llength $moves] / 5}]]
   llength $moves
+}
+
+# Each gate's branch against the free registers' mean, for the log.
+proc ::clock_taps::report_branches {root} {
+  lassign [walk $root] - gates sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+  set worst 0.0
+  foreach gate $gates {
+    set late [branch_late $gate $target]
+    set worst [expr {max($worst, abs($late))}]
+    puts [format "Branch %-45s %+.3f ns" [$gate getName] $late]
+  }
+  puts [format "Branches: target %.3f ns, worst %.3f ns off" $target $worst]
+}
+
+# EARLY BRANCHES
+# A gate whose branch is still early after the passes, with no later net
+# within reach, gets buffers before its clock pin, one at a time, while each
+# brings the branch nearer the free registers' mean.
+proc ::clock_taps::delay_early_gates {root} {
+  variable tolerance
+  variable delay_cell
+  variable delay_limit
+  variable slew_limit
+  variable buffers
+  variable inserted
+  lassign [walk $root] - gates sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    for {set count 0} {$count < $delay_limit} {incr count} {
+      set late [branch_late $gate $target]
+      if {$late >= -$tolerance} break
+      lassign [$gate getLocation] x y
+      set old [$clock getNet]
+      set old_slew [worst_slew $old]
+      incr buffers
+      set name clkbuf_delay_${buffers}_core_clk
+      insert_buffer -load_pins [get_pins [$clock getName]] -buffer_cell $delay_cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name clknet_delay_${buffers}_core_clk
+      incr inserted
+      update
+      set now [branch_late $gate $target]
+      set net [$clock getNet]
+      set driver [driver_of $net]
+      if {$net eq $old || $driver eq ""} { error "clock_taps: no buffer was inserted before [$clock getName]" }
+      set buffer [$driver getInst]
+      # The net that the buffer joins in the gate's place keeps its slew or
+      # fits the limits.
+      set old_fits [expr {[slew_fits $old] || [worst_slew $old] <= $old_slew + 0.005}]
+      if {abs($now) < abs($late) - 0.03 && [slew $clock] <= $slew_limit && $old_fits} {
+        puts [format "Delayed %s by %s, branch %+.3f -> %+.3f ns" [$gate getName] [$buffer getName] $late $now]
+        continue
+      }
+      puts [format "Took back %s before %s: branch %+.3f -> %+.3f ns, clock pin slew %.3f ns" \
+        [$buffer getName] [$gate getName] $late $now [slew $clock]]
+      move $clock $old
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr inserted -1
+      update
+      break
+    }
+  }
 }
 
 # BLOCK CLOCK PINS

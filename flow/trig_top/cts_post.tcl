@@ -22,6 +22,11 @@ set clock_root [[ord::get_db_block] findNet core_clk]
 for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
   if {![::clock_taps::retap_gates $clock_root]} break
 }
+# Branches left early after the passes get buffers before their gates: at
+# the end of run r33's passes u_buffer1's four column branches stood 0.42 to
+# 0.47 ns early with no later net within reach.
+::clock_taps::delay_early_gates $clock_root
+::clock_taps::report_branches $clock_root
 
 # BLOCK CLOCK PINS
 # The tree builder balances each partition's pin by the model's insertion
