@@ -208,6 +208,25 @@ proc ::clock_taps::prune {net} {
   }
 }
 
+# The driven tree nets under the fanout limit that pass the slew test, each
+# with the mean arrival at its loads.
+proc ::clock_taps::candidate_nets {nets fits} {
+  variable fanout_limit
+  set candidates {}
+  foreach net $nets {
+    if {[driver_of $net] eq ""} continue
+    set loads [loads_of $net]
+    if {[llength $loads] >= $fanout_limit} continue
+    set end [mean [lmap term $loads { arrival $term }]]
+    if {$end ne "" && [$fits $net]} { lappend candidates $net $end }
+  }
+  return $candidates
+}
+proc ::clock_taps::register_slew_fits {net} {
+  variable slew_limit
+  expr {[worst_register_slew $net] <= $slew_limit}
+}
+
 # One pass over the gates: each late or early branch is moved to the net that
 # should bring it nearest the target, all moves are timed together, and those
 # that missed or spoilt a slew are taken back and not tried again.
@@ -221,14 +240,7 @@ proc ::clock_taps::retap_gates {root} {
   lassign [walk $root] nets gates sinks
   set target [mean [lmap term $sinks { arrival $term }]]
 
-  set candidates {}
-  foreach net $nets {
-    if {[driver_of $net] eq ""} continue
-    set loads [loads_of $net]
-    if {[llength $loads] >= $fanout_limit} continue
-    set end [mean [lmap term $loads { arrival $term }]]
-    if {$end ne "" && [slew_fits $net]} { lappend candidates $net $end }
-  }
+  set candidates [candidate_nets $nets slew_fits]
 
   # A net takes one new gate a pass, so that gates of the same block do not
   # all join the best net together, spoil its slew and lose it for good.
@@ -385,7 +397,8 @@ proc ::clock_taps::all_sinks {root} {
 }
 
 # The registers that the pins feed, directly or through up to eight levels of
-# logic, found as the clock report finds them.
+# logic, found by the clock report's rule (the report keeps its own code, so
+# that it checks the flow's taps rather than repeating them).
 proc ::clock_taps::capture_sinks {pins registers} {
   set found {}
   set seen {}
@@ -455,14 +468,7 @@ proc ::clock_taps::retap_blocks {root} {
     }
   }
 
-  set candidates {}
-  foreach net $nets {
-    if {[driver_of $net] eq ""} continue
-    set loads [loads_of $net]
-    if {[llength $loads] >= $fanout_limit} continue
-    set end [mean [lmap term $loads { arrival $term }]]
-    if {$end ne "" && [worst_register_slew $net] <= $slew_limit} { lappend candidates $net $end }
-  }
+  set candidates [candidate_nets $nets register_slew_fits]
 
   set kept 0
   foreach {term want reason} $pins {
