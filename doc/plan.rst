@@ -183,7 +183,11 @@ They take 2.0 ns at the slow corner on the synthesized partition, which leaves
        top of run r17 (the first budget, 24.0, allowed 1 ns of it)
 
 The budgets are in ``constraints/pixel_stripe_budget.tcl``, and the top is
-checked against the same table for each of the four instances.
+checked against the same table for each of the four instances. The top's
+own scan ports have a func budget of 1.0 ns, which leaves the partitions'
+scan wires most of a cycle, so the top's flow times those wires against the
+partition's func scan budget, with the setup uncertainty as margin
+(``constraints/trig_top_flow.sdc``); sign-off keeps the top's own budgets.
 
 ``BOXCAR_DEPTH`` is the sizing parameter (range 6 to 10). It is set to the value
 whose synthesized partition comes nearest the planned 15,000 cells, which is 6

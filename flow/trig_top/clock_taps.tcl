@@ -18,7 +18,6 @@ namespace eval ::clock_taps {
   variable passes 16
   variable delay_cell sky130_fd_sc_hd__clkbuf_2
   variable delay_limit 4         ;# buffers added before one gate
-  variable inserted 0            ;# cells added since the last legalization
   variable buffers 0
   variable removed {}
   variable tried {}
@@ -165,12 +164,7 @@ proc ::clock_taps::branch_late {gate target} {
 # timed, and the route stays incremental for the next moves.
 proc ::clock_taps::update {} {
   variable parasitics
-  variable inserted
   if {$parasitics eq "global_routing"} {
-    if {$inserted} {
-      detailed_placement
-      set inserted 0
-    }
     global_route -end_incremental -allow_congestion
     global_route -start_incremental
   }
@@ -317,7 +311,6 @@ proc ::clock_taps::delay_early_gates {root} {
   variable delay_limit
   variable slew_limit
   variable buffers
-  variable inserted
   lassign [walk $root] - gates sinks
   set target [mean [lmap term $sinks { arrival $term }]]
   foreach gate $gates {
@@ -333,7 +326,6 @@ proc ::clock_taps::delay_early_gates {root} {
       insert_buffer -load_pins [get_pins [$clock getName]] -buffer_cell $delay_cell \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name $name -net_name clknet_delay_${buffers}_core_clk
-      incr inserted
       update
       set now [branch_late $gate $target]
       set net [$clock getNet]
@@ -352,7 +344,6 @@ proc ::clock_taps::delay_early_gates {root} {
       move $clock $old
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
-      incr inserted -1
       update
       break
     }

@@ -7,8 +7,9 @@
 # sign-off's extraction agreed (top skew 1.689 ns at ss, run r33). The same
 # passes therefore run again on the global route's parasitics, in an
 # incremental route that routes each move's nets again before they are
-# timed. Buffers that an early branch gets before its gate are legalized
-# before the nets are routed again.
+# timed. Early branches get no buffers here: an inserted buffer inside the
+# incremental route stopped the parasitics estimate with EST-0104 (run r37's
+# first try), so only cts_post.tcl adds them.
 source [file join [file dirname [info script]] clock_taps.tcl]
 source /opt/signoff/sdc.tcl
 set ::clock_taps::parasitics global_routing
@@ -18,15 +19,17 @@ global_route -start_incremental
 for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
   if {![::clock_taps::retap_gates $clock_root]} break
 }
-::clock_taps::delay_early_gates $clock_root
 ::clock_taps::report_branches $clock_root
 ::clock_taps::retap_blocks $clock_root
+global_route -end_incremental -allow_congestion
 
 # The moves shift clock arrivals after the stage's own repair, so setup and
 # hold are repaired again as the stage repairs them (on run r33's global
-# route the passes left -0.05 ns of hold).
+# route the passes left -0.05 ns of hold), and the repaired cells are
+# legalized and their nets routed again.
 estimate_parasitics -global_routing
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
