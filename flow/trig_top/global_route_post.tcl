@@ -22,18 +22,14 @@ for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
 ::clock_taps::report_branches $clock_root
 ::clock_taps::retap_blocks $clock_root
 global_route -end_incremental -allow_congestion
-
-# The moves shift clock arrivals after the stage's own repair, so setup and
-# hold are repaired again as the stage repairs them (on run r33's global
-# route the passes left -0.05 ns of hold), and the repaired cells are
-# legalized and their nets routed again.
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The moves shift clock arrivals after the stage's own hold repair (on run
+# r33's global route they left -0.05 ns of hold), but no resizer command may
+# follow them in this session: the hold repair here stopped with EST-0104
+# (inconsistent parasitics state, run r37's second try). The top's ECO
+# rounds repair hold on the routed top instead.
 
 source [file join [file dirname [info script]] .. common global_route_post.tcl]
