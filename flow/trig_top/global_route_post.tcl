@@ -1,10 +1,10 @@
 # CLOCK TAPS ON THE GLOBAL ROUTE
 # The tree's gated branches and block pins are tapped after the tree on the
-# placement's parasitics (cts_post.tcl), which put every gated branch within
-# 0.08 ns of the free registers' mean at ss. On the global route of the same
-# tree (run r33) the branches stood -0.494 to +0.406 ns off: u_buffer1's
-# four column branches early, the readout's six and the matchers late, and
-# sign-off's extraction agreed (top skew 1.689 ns at ss, run r33). The same
+# placement's parasitics (cts_post.tcl). On the global route of run r33's
+# tree the branches stood -0.494 to +0.406 ns off the free registers' mean
+# at ss: u_buffer1's four column branches early, the readout's six and the
+# matchers late, and sign-off's extraction agreed (top skew 1.689 ns at ss,
+# run r33), where the placement estimate had put them elsewhere. The same
 # passes therefore run again on the global route's parasitics, in an
 # incremental route that routes each move's nets again before they are
 # timed. Early branches get no buffers here: an inserted buffer inside the
