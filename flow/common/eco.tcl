@@ -260,8 +260,16 @@ if {![env_var_equals ECO_REPAIR_SETUP 0]} {
   eco_figures repair_setup $seconds
 }
 
+#
+# ECO_HOLD_ARGS adds options to the hold repair. The top's rounds give it
+# -allow_setup_violations, since that scan-enable bound is the round's worst
+# setup and not a path that sign-off times in func: run r37's first round
+# ended its hold repair at -0.012 ns (RSZ-0064), and trial exp38 with the
+# option gave the same figures, so the option has not been seen to change a
+# repair; the second round of exp38 took the last 20 endpoints to +0.150 ns
+# by its estimate and +0.141 ns after its routing and extraction.
 if {![env_var_equals ECO_REPAIR_HOLD 0]} {
-  set seconds [eco_step repair_hold { repair_timing_helper -hold }]
+  set seconds [eco_step repair_hold { repair_timing_helper -hold {*}[env_var_or_empty ECO_HOLD_ARGS] }]
   eco_figures repair_hold $seconds
 }
 
@@ -369,7 +377,11 @@ eco_figures detailed_route $seconds [drt::detailed_route_num_drvs] $antenna
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and routing
-# alternate for up to ECO_ANTENNA_ROUNDS rounds (three by default).
+# alternate for up to ECO_ANTENNA_ROUNDS rounds (three by default). The
+# round's incremental global route may end with congestion (GRT-0115), and
+# a repair_antennas without -allow_congestion then left guides that stopped
+# the next detailed route with DRT-0352 (run r37's top, first round); with
+# it, trial exp38 routed that round's three antenna rounds to 0 violations.
 set rounds 3
 if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
   set rounds $::env(ECO_ANTENNA_ROUNDS)
@@ -377,7 +389,7 @@ if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
 set round 0
 while {$antenna > 0 && $round < $rounds} {
   incr round
-  set seconds [eco_step repair_antennas_$round { repair_antennas }]
+  set seconds [eco_step repair_antennas_$round { repair_antennas -allow_congestion }]
   eco_figures repair_antennas_$round $seconds
   set seconds [eco_step detailed_route_$round {
     clear_wires
