@@ -301,6 +301,18 @@ proc ::clock_taps::report_branches {root} {
   puts [format "Branches: target %.3f ns, worst %.3f ns off" $target $worst]
 }
 
+# A buffer at a clock pin's cell that drives that pin alone.
+proc ::clock_taps::buffer_pin {iterm cell kind} {
+  variable buffers
+  incr buffers
+  lassign [[$iterm getInst] getLocation] x y
+  set name clkbuf_${kind}_${buffers}_core_clk
+  insert_buffer -load_pins [get_pins [$iterm getName]] -buffer_cell $cell \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name $name -net_name clknet_${kind}_${buffers}_core_clk
+  return $name
+}
+
 # EARLY BRANCHES
 # A gate whose branch is still early after the passes, with no later net
 # within reach, gets buffers before its clock pin, one at a time, while each
@@ -310,7 +322,6 @@ proc ::clock_taps::delay_early_gates {root} {
   variable delay_cell
   variable delay_limit
   variable slew_limit
-  variable buffers
   lassign [walk $root] - gates sinks
   set target [mean [lmap term $sinks { arrival $term }]]
   foreach gate $gates {
@@ -318,14 +329,9 @@ proc ::clock_taps::delay_early_gates {root} {
     for {set count 0} {$count < $delay_limit} {incr count} {
       set late [branch_late $gate $target]
       if {$late >= -$tolerance} break
-      lassign [$gate getLocation] x y
       set old [$clock getNet]
       set old_slew [worst_slew $old]
-      incr buffers
-      set name clkbuf_delay_${buffers}_core_clk
-      insert_buffer -load_pins [get_pins [$clock getName]] -buffer_cell $delay_cell \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $name -net_name clknet_delay_${buffers}_core_clk
+      buffer_pin $clock $delay_cell delay
       update
       set now [branch_late $gate $target]
       set net [$clock getNet]
@@ -506,7 +512,6 @@ proc ::clock_taps::mend_slew {root} {
   variable sink_reach
   variable fanout_limit
   variable buffer_cell
-  variable buffers
   lassign [walk $root] nets gates sinks
   set branches [list $nets $sinks]
   foreach gate $gates {
@@ -542,11 +547,7 @@ proc ::clock_taps::mend_slew {root} {
         update
       }
       if {!$done} {
-        incr buffers
-        set name clkbuf_slew_${buffers}_core_clk
-        insert_buffer -load_pins [get_pins [$sink getName]] -buffer_cell $buffer_cell \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name $name -net_name clknet_slew_${buffers}_core_clk
+        set name [buffer_pin $sink $buffer_cell slew]
         update
         puts [format "Buffered %s by %s, slew %.3f -> %.3f ns" [$inst getName] $name $before [slew $sink]]
       }
