@@ -469,8 +469,10 @@ Clock, power and scan
   and GDS (``flow/common/eco.tcl``): the partition two rounds of sizing-only
   setup repair, slew, capacitance and hold repair; the top two rounds that
   give each driver of a pin over its slew or capacitance limit the strongest
-  master of its family, or a buffer where it has none. Each round extracts the
-  wires in a session of its own and routes again only the nets it changed.
+  master of its family, or a buffer where it has none, and repair hold, since
+  the block and global-route taps move clock arrivals after the flow's own
+  hold repair. Each round extracts the wires in a session of its own and
+  routes again only the nets it changed.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical
   straps over its own rows. Partitions have met1 rails and met4 straps, which
   the top joins from met5. The static IR drop of 3% is shared as 1.5% at the
