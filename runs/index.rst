@@ -327,5 +327,14 @@ an estimate.
      - 0
      - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
      - as r27
+   * - r38
+     - both levels, the steps of make signoff on 0cb7712 with r35's partition build: partition ECO rounds again (unchanged), top from synthesis (clock pins tapped after the tree and on the global route, hold repaired in the ECO rounds); scripts run
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on the die-area goal alone
+     - partition +0.0005, top +1.436, flat +0.046
+     - 0
+     - partition +0.150, top +0.141 (ff)
+     - 0
+     - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -10,7 +10,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r33: the partitions in grey, the
+The picture shows the routed top of run r38: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
@@ -92,13 +92,25 @@ The clock report's partition check now takes each partition's arrival from
 flat timing of the linked design (commit `55459a1`), since the partition's
 own SDC drives its clock port from a `buf_2` and its standalone insertion
 put the partitions 0.36 to 0.93 ns late where the linked design has them
--0.13 to +0.28 ns off. The branch `clock-blocks` taps the top's partition
-and SRAM clock pins after the tree, taps the tree again on the global
-route and times the partitions' scan wires against their budget in the
-flow: its run r36 met every partition budget and brought the SRAMs' `clk1`
-within 0.16 ns of their capture registers, but missed hold at ff by
-0.029 ns, and its run r37 stopped in the top's ECO round; neither is on
-`main`.
+-0.13 to +0.28 ns off.
+
+**The top's clock pins are now tapped after the tree, and it stays
+`SIGNOFF OPEN` on the die-area goal alone.** The top's flow taps each
+partition's and SRAM's clock pin after the tree, taps the clock gates again
+on the global route, times the partitions' scan wires against their budget
+and repairs hold in its two ECO rounds, whose antenna repair now accepts a
+congested incremental route (`runs/r38_top_hold_in_eco_rounds.rst`). Run
+r38 (the steps of `make signoff` on commit `0cb7712`, with run r35's
+partition build and the top from synthesis) gave **`SIGNOFF PASS
+pixel_stripe`** (28 passed, r35's layout) and **`SIGNOFF OPEN trig_top`** on
+the die-area goal alone (28 passed, figures recorded): setup +1.436 ns at
+ss, hold +0.141 ns at ff, no router violation or antenna net. Every
+partition port budget is met at both corners in both modes (12 ports over
+before), the SRAMs' `clk1` stands within 0.15 ns of their capture registers
+(1.03 to 1.48 ns before) and the top's `core_clk` skew fell from 1.689 to
+0.925 ns at ss, which still fails the clock report with `u_stripe3`'s
+registers 0.270 ns early. The branch runs r36 and r37 led there
+(`runs/r35_clock_taps_and_scan_wires.rst`).
 
 ## Targets and results
 
@@ -115,15 +127,17 @@ with run r28's build folder, the partition rebuilt from its placement,
 `runs/r29_both_levels_on_the_new_trees.rst`), which run r32 rebuilt
 from a clean checkout of commit `6247ac2`, and for both levels from run r33
 (`make signoff` on commit `15db6d4` with r29's build folder, the partition
-taken on from its routed database, `runs/r33_partition_signed_off.rst`), all of which run r35 (`make signoff` from a clean checkout of commit `c78072b`) rebuilt unchanged with r34's top; the columns name
+taken on from its routed database, `runs/r33_partition_signed_off.rst`), all of which run r35 (`make signoff` from a clean checkout of commit `c78072b`) rebuilt unchanged with r34's top, and for the top from run r38 (its
+clock pins tapped after the tree and hold repaired in its ECO rounds,
+`runs/r38_top_hold_in_eco_rounds.rst`), whose partition is r35's; the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +0.871 ns, met (r29 +1.026, r27 -1.747, release -0.901) | r33 |
-| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.063 ns at ff, +0.177 ns at tt (r29: +0.091, +0.216) | r33 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.045 ns setup, +0.467 ns hold; func at ff +4.492 ns, +0.063 ns; shift +6.417 ns at ss and +11.227 ns at ff: pass (r29 func at ss -0.079 ns on 44 endpoints inside the partitions) | r33, r35 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.436 ns, met (r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r38 |
+| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.141 ns at ff, +0.218 ns at tt (r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r38 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.046 ns setup, +0.485 ns hold; func at ff +5.043 ns, +0.141 ns; shift +6.625 ns at ss and +11.369 ns at ff, hold +0.141 ns: pass (r33 func at ss +0.045; r29 -0.079 ns on 44 endpoints inside the partitions) | r38 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -133,14 +147,14 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | channels between partitions | at most 30 um | 29.44 um | floorplan check |
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
-| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and the ECO round, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33 |
-| antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34 |
-| slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.320 ns at ss, clock slew 125 ps at tt: pass (r29: top clock slew 166 ps on 6 pins) | r33 |
-| partition port budgets, all four instances | one budget per port | func: 12 of 708 over at ss, the west pair's func-mode scan ports, worst 7.038 ns against 6.0 (open; r29 11), none at ff; shift: none over at either corner | r33, r18 |
+| detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and both ECO rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33, r38 |
+| antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34, r38 |
+| slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34, r38 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.286 ns at ss, clock slew 114 ps at tt: pass (r33: top 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r38 |
+| partition port budgets, all four instances | one budget per port | none over in either mode at either corner; func at ss worst `u_stripe0/scan_out[0]` 5.510 ns against 6.0 (r33: 12 of 708 over, worst 7.038 ns) | r38 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.969% (17.4 mV) | r33 |
-| power | estimate | top 129.4 mW, an estimate since the SRAMs have a typical view only (r29: 129.2); each partition 18.75 mW | r33 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r38 |
+| power | estimate | top 129.0 mW, an estimate since the SRAMs have a typical view only (r33: 129.4); each partition 18.75 mW | r33, r38 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -323,16 +337,22 @@ with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28,
 r29 and r33), the whole of the partition's sign-off (`SIGNOFF PASS`, run
 r33), the top's setup, hold, clocks, antennas, slew and capacitance (runs
 r33 and r34: its sign-off is open on the die-area goal alone; run r35
-rebuilt both from a clean checkout), flat timing at both corners in both
-modes (runs r33 and r35), the partition port budgets in
-shift (run r18) and in func at ff, scan shift on the final netlists.
+rebuilt both from a clean checkout; run r38 again with the clock pins
+tapped after the tree), flat timing at both corners in both modes (runs
+r33, r35 and r38), the partition port budgets of all four instances in
+both modes at both corners (run r38), scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-the project's clock report (both levels' skew, each partition's arrival
-against the top's registers, which the top's re-tap of its clock gates
-moved, and the SRAMs' clk1 against their capture registers); the partition
-port budgets of the west pair's scan ports in func at ss; the die-area goal
-and the top's start density, which the row of SRAMs sets.
+the project's clock report (both levels' skew and `u_stripe3`'s arrival
+against the top's registers, since the flow aims the partition pins by the
+timing model's insertion, about 0.14 ns short of the linked design's); the
+die-area goal and the top's start density, which the row of SRAMs sets.
+The partition's func scan budget of 6.0 ns is described in the plan as the
+shift budget's share of the core period, which for 28.0 ns would be about
+7.5 ns; the table was not changed, and which figure is meant is not
+settled. No `make signoff` from a clean checkout has been run on the flow
+of run r38; r35 showed that one rebuilds the partition unchanged, and r38
+built the top from synthesis.
 
 ## Use
 
