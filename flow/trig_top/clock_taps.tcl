@@ -8,6 +8,8 @@ namespace eval ::clock_taps {
   variable parasitics placement  ;# or global_routing, inside an incremental route
   variable tolerance 0.08        ;# ns, a branch's mean against the free registers'
   variable reach 400.0           ;# um, from a gate to the driver of its new net
+  variable late_reach 1000.0     ;# um, for a branch more than late_branch late
+  variable late_branch 0.2       ;# ns
   variable sink_reach 150.0      ;# um, from a register to the driver of its new net
   variable fanout_limit 24
   variable slew_limit 0.22       ;# ns at ss, on any load of a net that is tapped
@@ -17,7 +19,8 @@ namespace eval ::clock_taps {
   variable buffer_cell sky130_fd_sc_hd__clkbuf_16
   variable passes 16
   variable delay_cell sky130_fd_sc_hd__clkbuf_2
-  variable delay_limit 4         ;# buffers added before one gate
+  variable delay_limit 4         ;# buffers added before one gate, leaf or block pin
+  variable block_delay_cell sky130_fd_sc_hd__clkbuf_8
   variable buffers 0
   variable removed {}
   variable tried {}
@@ -223,10 +226,16 @@ proc ::clock_taps::register_slew_fits {net} {
 
 # One pass over the gates: each late or early branch is moved to the net that
 # should bring it nearest the target, all moves are timed together, and those
-# that missed or spoilt a slew are taken back and not tried again.
+# that missed or spoilt a slew are taken back and not tried again. A branch
+# more than late_branch late may reach further for an earlier net: within
+# 400 um, u_matcher2's branch stayed 0.312 ns late and u_buffer2's four
+# 0.164 to 0.275 ns late on run r38's global route, and with 1000 um for
+# those a trial on r38's placement took the latest branch to 0.183 ns.
 proc ::clock_taps::retap_gates {root} {
   variable tolerance
   variable reach
+  variable late_reach
+  variable late_branch
   variable fanout_limit
   variable slew_limit
   variable removed
@@ -253,7 +262,7 @@ proc ::clock_taps::retap_gates {root} {
     foreach {net end} $candidates {
       if {[dict exists $removed $net] || $net eq [$clock getNet] || [dict exists $tried $gate $net]} continue
       if {[dict exists $joined $net]} continue
-      if {[distance [[driver_of $net] getInst] $x $y] > $reach} continue
+      if {[distance [[driver_of $net] getInst] $x $y] > ($late > $late_branch ? $late_reach : $reach)} continue
       set error [expr {abs($end - $want)}]
       if {$error < $best_error} {
         set best $net
@@ -305,8 +314,18 @@ proc ::clock_taps::report_branches {root} {
 proc ::clock_taps::buffer_pin {iterm cell kind} {
   variable buffers
   incr buffers
-  lassign [[$iterm getInst] getLocation] x y
+  # A block's origin stands hundreds of um from its clock pin, so a buffer
+  # for a block pin goes beside the pin.
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [pin_location $iterm] x y
+  } else {
+    lassign [[$iterm getInst] getLocation] x y
+  }
   set name clkbuf_${kind}_${buffers}_core_clk
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet clknet_${kind}_${buffers}_core_clk] ne "NULL"} {
+    error "clock_taps: $name or its net is taken"
+  }
   insert_buffer -load_pins [get_pins [$iterm getName]] -buffer_cell $cell \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name $name -net_name clknet_${kind}_${buffers}_core_clk
@@ -321,39 +340,19 @@ proc ::clock_taps::delay_early_gates {root} {
   variable tolerance
   variable delay_cell
   variable delay_limit
-  variable slew_limit
   lassign [walk $root] - gates sinks
   set target [mean [lmap term $sinks { arrival $term }]]
   foreach gate $gates {
     set clock [$gate findITerm CLK]
     for {set count 0} {$count < $delay_limit} {incr count} {
-      set late [branch_late $gate $target]
-      if {$late >= -$tolerance} break
-      set old [$clock getNet]
-      set old_slew [worst_slew $old]
-      buffer_pin $clock $delay_cell delay
-      update
-      set now [branch_late $gate $target]
-      set net [$clock getNet]
-      set driver [driver_of $net]
-      if {$net eq $old || $driver eq ""} { error "clock_taps: no buffer was inserted before [$clock getName]" }
-      set buffer [$driver getInst]
-      # The net that the buffer joins in the gate's place keeps its slew or
-      # fits the limits.
-      set old_fits [expr {[slew_fits $old] || [worst_slew $old] <= $old_slew + 0.005}]
-      if {abs($now) < abs($late) - 0.03 && [slew $clock] <= $slew_limit && $old_fits} {
-        puts [format "Delayed %s by %s, branch %+.3f -> %+.3f ns" [$gate getName] [$buffer getName] $late $now]
-        continue
-      }
-      puts [format "Took back %s before %s: branch %+.3f -> %+.3f ns, clock pin slew %.3f ns" \
-        [$buffer getName] [$gate getName] $late $now [slew $clock]]
-      move $clock $old
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      update
-      break
+      if {[branch_late $gate $target] >= -$tolerance} break
+      if {![try_delay $clock $delay_cell delay [list branch_late $gate $target] register_pin_fits]} break
     }
   }
+}
+proc ::clock_taps::register_pin_fits {iterm} {
+  variable slew_limit
+  expr {[slew $iterm] <= $slew_limit}
 }
 
 # BLOCK CLOCK PINS
@@ -432,17 +431,19 @@ proc ::clock_taps::capture_sinks {pins registers} {
 # tolerance moves to the tree net whose arrival is nearest the wanted one,
 # within reach of the pin, and stays there if the miss shrinks and no slew is
 # spoilt.
-proc ::clock_taps::retap_blocks {root} {
-  variable tolerance
-  variable reach
-  variable fanout_limit
-  variable slew_limit
-  variable block_slew_limit
-  variable removed
-  lassign [walk $root] nets - sinks
-  set target [mean [lmap term $sinks { arrival $term }]]
+# Each block clock pin with the arrival that it wants and the reason. A
+# partition's registers and an SRAM's write clock clk0 are aimed at the mean
+# of all the top's registers, free and gated, which is the clock report's
+# rule for a partition's arrival and the middle of the skew that it counts
+# over all sinks. Run r38 aimed the partitions at the free registers' mean
+# (5.468 ns at ss on its global route), while the report's mean of all
+# registers came out 0.1 ns later, so every partition was early by 0.105 to
+# 0.270 ns; its clk0 pins were not aimed at all, and stood from 5.336 to
+# 6.146 ns at ss, the latest sink of the top.
+proc ::clock_taps::block_pins {root} {
+  lassign [walk $root] nets - -
   set registers [all_sinks $root]
-
+  set target [mean [lmap term [dict values $registers] { arrival $term }]]
   set pins {}
   foreach net $nets {
     foreach term [loads_of $net] {
@@ -451,6 +452,10 @@ proc ::clock_taps::retap_blocks {root} {
       if {![$master isBlock]} continue
       set pin [[$term getMTerm] getName]
       if {[string match sky130_sram_* [$master getName]]} {
+        if {$pin eq "clk0"} {
+          lappend pins $term $target "the mean of all registers"
+          continue
+        }
         if {$pin ne "clk1"} continue
         set dout {}
         foreach other [$inst getITerms] {
@@ -460,10 +465,22 @@ proc ::clock_taps::retap_blocks {root} {
         if {![llength $captures]} { error "clock_taps: no capture register for [$inst getName]/dout1" }
         lappend pins $term [mean [lmap capture $captures { arrival $capture }]] "its capture registers"
       } else {
-        lappend pins $term [expr {$target - [model_insertion [$master getName]]}] "the register mean less the model's insertion"
+        lappend pins $term [expr {$target - [model_insertion [$master getName]]}] "the mean of all registers less the model's insertion"
       }
     }
   }
+  return $pins
+}
+
+proc ::clock_taps::retap_blocks {root} {
+  variable tolerance
+  variable reach
+  variable fanout_limit
+  variable slew_limit
+  variable block_slew_limit
+  variable removed
+  lassign [walk $root] nets - -
+  set pins [block_pins $root]
 
   set candidates [candidate_nets $nets register_slew_fits]
 
@@ -505,9 +522,106 @@ proc ::clock_taps::retap_blocks {root} {
   puts "Block pass: $kept of [expr {[llength $pins] / 3}] block clock pins moved"
 }
 
+# EARLY BLOCK PINS AND LEAVES
+# A buffer inserted at a pin by buffer_pin is kept while it brings the pin
+# nearer its wanted arrival and spoils no slew, and is taken back otherwise.
+# It returns 1 if the buffer was kept.
+proc ::clock_taps::try_delay {iterm cell kind late_of fits} {
+  set old [$iterm getNet]
+  set old_slew [worst_slew $old]
+  set late [{*}$late_of]
+  buffer_pin $iterm $cell $kind
+  update
+  set now [{*}$late_of]
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$net eq $old || $driver eq ""} { error "clock_taps: no buffer was inserted before [$iterm getName]" }
+  set buffer [$driver getInst]
+  set old_fits [expr {[slew_fits $old] || [worst_slew $old] <= $old_slew + 0.005}]
+  if {abs($now) < abs($late) - 0.03 && [{*}$fits $iterm] && $old_fits} {
+    puts [format "Delayed %s by %s, %+.3f -> %+.3f ns" [$iterm getName] [$buffer getName] $late $now]
+    return 1
+  }
+  puts [format "Took back %s before %s: %+.3f -> %+.3f ns, pin slew %.3f ns" \
+    [$buffer getName] [$iterm getName] $late $now [slew $iterm]]
+  move $iterm $old
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  update
+  return 0
+}
+proc ::clock_taps::block_pin_fits {iterm} {
+  variable block_slew_limit
+  expr {[slew $iterm] <= $block_slew_limit}
+}
+proc ::clock_taps::buffer_input_fits {iterm} {
+  variable buffer_slew_limit
+  expr {[slew $iterm] <= $buffer_slew_limit}
+}
+proc ::clock_taps::pin_late {iterm want} {
+  expr {[arrival $iterm] - $want}
+}
+proc ::clock_taps::leaf_late {registers target} {
+  expr {[mean [lmap term $registers { arrival $term }]] - $target}
+}
+
+# A block pin still early after the block pass, with no later net within
+# reach, gets buffers before it, one at a time. On run r38's global route
+# u_stripe3's pin stood 0.332 ns early with no later tree net within reach.
+proc ::clock_taps::delay_early_blocks {root} {
+  variable tolerance
+  variable block_delay_cell
+  variable delay_limit
+  foreach {term want reason} [block_pins $root] {
+    for {set count 0} {$count < $delay_limit} {incr count} {
+      if {[pin_late $term $want] >= -$tolerance} break
+      if {![try_delay $term $block_delay_cell block [list pin_late $term $want] block_pin_fits]} break
+    }
+  }
+}
+
+# A leaf of the free registers' tree whose registers arrive early gets
+# buffers before its driver, one at a time. On run r38's layout the free
+# registers beside the west SRAMs stood at 5.22 to 5.41 ns at ss against a
+# free-register mean near 5.6 ns. Leaves that also drive a gate, a block or
+# another buffer are left alone, since the passes aim those by their own
+# arrivals.
+proc ::clock_taps::delay_early_leaves {root} {
+  variable tolerance
+  variable delay_cell
+  variable delay_limit
+  lassign [walk $root] nets - sinks
+  set target [mean [lmap term $sinks { arrival $term }]]
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+    set registers {}
+    set mixed 0
+    foreach term [loads_of $net] {
+      set inst [$term getInst]
+      if {[is_dummy $inst]} continue
+      if {[is_gate $inst] || [is_buffer $inst] || [[$inst getMaster] isBlock]} {
+        set mixed 1
+        break
+      }
+      lappend registers $term
+    }
+    if {$mixed || ![llength $registers]} continue
+    set input [input_of [$driver getInst]]
+    for {set count 0} {$count < $delay_limit} {incr count} {
+      if {[leaf_late $registers $target] >= -$tolerance} break
+      if {![try_delay $input $delay_cell early [list leaf_late $registers $target] buffer_input_fits]} break
+    }
+  }
+}
+
 # A register far from its net's driver is moved to a nearer net of its own
-# branch, or else gets a buffer beside it.
+# branch whose arrival is within the tolerance of its own, or else gets a
+# buffer beside it. Without the arrival test, a trial of the leaf delays
+# moved registers onto the nets between a delay buffer and its leaf, and onto
+# the macro tree's leaves, up to 1.3 ns earlier than their own.
 proc ::clock_taps::mend_slew {root} {
+  variable tolerance
   variable sink_slew_limit
   variable sink_reach
   variable fanout_limit
@@ -522,6 +636,7 @@ proc ::clock_taps::mend_slew {root} {
     foreach sink $branch_sinks {
       set before [slew $sink]
       if {$before <= $sink_slew_limit} continue
+      set was [arrival $sink]
       set inst [$sink getInst]
       lassign [$inst getLocation] x y
       set old [$sink getNet]
@@ -531,6 +646,8 @@ proc ::clock_taps::mend_slew {root} {
         if {$net eq $old || $driver eq ""} continue
         set far [distance [$driver getInst] $x $y]
         if {$far > $sink_reach || [llength [loads_of $net]] >= $fanout_limit} continue
+        set end [mean [lmap term [loads_of $net] { arrival $term }]]
+        if {$end eq "" || abs($end - $was) > $tolerance} continue
         lappend ranked [list $far $net]
       }
       set done 0
@@ -538,7 +655,7 @@ proc ::clock_taps::mend_slew {root} {
         set net [lindex $choice 1]
         move $sink $net
         update
-        if {[slew $sink] <= $sink_slew_limit} {
+        if {[slew $sink] <= $sink_slew_limit && abs([arrival $sink] - $was) <= $tolerance} {
           puts [format "Moved %s from %s to %s, slew %.3f -> %.3f ns" [$inst getName] [$old getName] [$net getName] $before [slew $sink]]
           set done 1
           break

@@ -28,6 +28,14 @@ for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
 ::clock_taps::delay_early_gates $clock_root
 ::clock_taps::report_branches $clock_root
 
+# EARLY LEAVES
+# The free registers' own tree leaves some leaves early: on run r38's layout
+# the free registers beside the west SRAMs, which capture their read data,
+# stood 0.2 to 0.4 ns before the free registers' mean at ss. Those leaves get
+# buffers before their drivers, and the SRAMs' clk1 pins follow them in the
+# block pass below.
+::clock_taps::delay_early_leaves $clock_root
+
 # BLOCK CLOCK PINS
 # The tree builder balances each partition's pin by the model's insertion
 # against the register mean before the gates above move it, and it put
@@ -40,6 +48,9 @@ for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
 # the read path its time and takes it from the address path, which had more
 # than 8 ns of slack (run r34).
 ::clock_taps::retap_blocks $clock_root
+# Pins still early get buffers before them: on run r38's global route
+# u_stripe3's pin stood 0.332 ns early with no later tree net within reach.
+::clock_taps::delay_early_blocks $clock_root
 
 # The moves change the loads of the nets that they join, so the slew is
 # checked again.
