@@ -430,7 +430,10 @@ proc ::clock_taps::capture_sinks {pins registers} {
 # Each block clock pin that misses its wanted arrival by more than the
 # tolerance moves to the tree net whose arrival is nearest the wanted one,
 # within reach of the pin, and stays there if the miss shrinks and no slew is
-# spoilt.
+# spoilt. The registers on the net are held to mend_slew's limit: a trial
+# that held them to slew_limit hung u_buffer1's clk0 on a leaf whose 20
+# registers then went over mend_slew's limit and each got a buffer, since no
+# other net of their arrival stood within reach.
 # Each block clock pin with the arrival that it wants and the reason. A
 # partition's registers and an SRAM's write clock clk0 are aimed at the mean
 # of all the top's registers, free and gated, which is the clock report's
@@ -476,7 +479,7 @@ proc ::clock_taps::retap_blocks {root} {
   variable tolerance
   variable reach
   variable fanout_limit
-  variable slew_limit
+  variable sink_slew_limit
   variable block_slew_limit
   variable removed
   lassign [walk $root] nets - -
@@ -505,7 +508,7 @@ proc ::clock_taps::retap_blocks {root} {
       move $term $net
       update
       set now [expr {[arrival $term] - $want}]
-      if {abs($now) < abs($late) - 0.03 && [worst_register_slew $net] <= $slew_limit
+      if {abs($now) < abs($late) - 0.03 && [worst_register_slew $net] <= $sink_slew_limit
           && [worst_block_slew $net] <= $block_slew_limit} {
         puts [format "Moved %s from %s to %s, %+.3f -> %+.3f ns" $name [$old getName] [$net getName] $late $now]
         prune $old
