@@ -455,16 +455,20 @@ Clock, power and scan
   gates are clocked about 0.18 ns later at ss, through one buffer, for the
   threshold updates from the slot pointer.
 * At the top, after the tree is built, register clock pins far from their
-  leaf's driver move to a nearer net, and each clock gate's input moves to the
-  tree net whose arrival, with the gate's own subtree, meets the free
-  registers' mean. Then each partition's clock pin moves to the net that
-  brings its arrival plus its model's insertion nearest that mean, and each
-  SRAM's ``clk1`` to the net nearest the mean of its capture registers
-  (``flow/trig_top/cts_post.tcl``). The gate and block passes run again on
-  the global route's parasitics, which see the gated branches as sign-off's
-  extraction does (``flow/trig_top/global_route_post.tcl``); both take only
-  nets of the built tree within reach, so a branch with no net of the right
-  arrival nearby stays off.
+  leaf's driver move to a nearer net of their own arrival, and each clock
+  gate's input moves to the tree net whose arrival, with the gate's own
+  subtree, meets the free registers' mean (within 400 um, or 1000 um for a
+  branch more than 0.2 ns late). Branches and leaves of the free registers
+  still early get delay buffers. Then each partition's clock pin moves to the
+  net that brings its arrival plus its model's insertion nearest the mean of
+  all the top's registers, each SRAM's ``clk0`` to the net nearest that mean
+  and its ``clk1`` to the net nearest the mean of its capture registers, and
+  pins still early get buffers (``flow/trig_top/cts_post.tcl``). The gate and
+  block passes run again on the global route's parasitics, which see the
+  gated branches as sign-off's extraction does
+  (``flow/trig_top/global_route_post.tcl``), but add no buffers there; both
+  take only nets of the built tree within reach, so a branch with no net of
+  the right arrival nearby stays off.
 * Both levels end with ECO rounds on the routed database before the report
   and GDS (``flow/common/eco.tcl``): the partition two rounds of sizing-only
   setup repair, slew, capacitance and hold repair; the top two rounds that

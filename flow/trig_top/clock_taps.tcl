@@ -337,17 +337,11 @@ proc ::clock_taps::buffer_pin {iterm cell kind} {
 # within reach, gets buffers before its clock pin, one at a time, while each
 # brings the branch nearer the free registers' mean.
 proc ::clock_taps::delay_early_gates {root} {
-  variable tolerance
   variable delay_cell
-  variable delay_limit
   lassign [walk $root] - gates sinks
   set target [mean [lmap term $sinks { arrival $term }]]
   foreach gate $gates {
-    set clock [$gate findITerm CLK]
-    for {set count 0} {$count < $delay_limit} {incr count} {
-      if {[branch_late $gate $target] >= -$tolerance} break
-      if {![try_delay $clock $delay_cell delay [list branch_late $gate $target] register_pin_fits]} break
-    }
+    delay_while_early [$gate findITerm CLK] $delay_cell delay [list branch_late $gate $target] register_pin_fits
   }
 }
 proc ::clock_taps::register_pin_fits {iterm} {
@@ -553,6 +547,16 @@ proc ::clock_taps::try_delay {iterm cell kind late_of fits} {
   update
   return 0
 }
+# Buffers go in before the pin, up to delay_limit, while it stays early by
+# more than the tolerance and each buffer is kept.
+proc ::clock_taps::delay_while_early {iterm cell kind late_of fits} {
+  variable tolerance
+  variable delay_limit
+  for {set count 0} {$count < $delay_limit} {incr count} {
+    if {[{*}$late_of] >= -$tolerance} break
+    if {![try_delay $iterm $cell $kind $late_of $fits]} break
+  }
+}
 proc ::clock_taps::block_pin_fits {iterm} {
   variable block_slew_limit
   expr {[slew $iterm] <= $block_slew_limit}
@@ -572,14 +576,9 @@ proc ::clock_taps::leaf_late {registers target} {
 # reach, gets buffers before it, one at a time. On run r38's global route
 # u_stripe3's pin stood 0.332 ns early with no later tree net within reach.
 proc ::clock_taps::delay_early_blocks {root} {
-  variable tolerance
   variable block_delay_cell
-  variable delay_limit
   foreach {term want reason} [block_pins $root] {
-    for {set count 0} {$count < $delay_limit} {incr count} {
-      if {[pin_late $term $want] >= -$tolerance} break
-      if {![try_delay $term $block_delay_cell block [list pin_late $term $want] block_pin_fits]} break
-    }
+    delay_while_early $term $block_delay_cell block [list pin_late $term $want] block_pin_fits
   }
 }
 
@@ -590,9 +589,7 @@ proc ::clock_taps::delay_early_blocks {root} {
 # another buffer are left alone, since the passes aim those by their own
 # arrivals.
 proc ::clock_taps::delay_early_leaves {root} {
-  variable tolerance
   variable delay_cell
-  variable delay_limit
   lassign [walk $root] nets - sinks
   set target [mean [lmap term $sinks { arrival $term }]]
   foreach net $nets {
@@ -610,11 +607,7 @@ proc ::clock_taps::delay_early_leaves {root} {
       lappend registers $term
     }
     if {$mixed || ![llength $registers]} continue
-    set input [input_of [$driver getInst]]
-    for {set count 0} {$count < $delay_limit} {incr count} {
-      if {[leaf_late $registers $target] >= -$tolerance} break
-      if {![try_delay $input $delay_cell early [list leaf_late $registers $target] buffer_input_fits]} break
-    }
+    delay_while_early [input_of [$driver getInst]] $delay_cell early [list leaf_late $registers $target] buffer_input_fits
   }
 }
 
