@@ -178,9 +178,11 @@ They take 2.0 ns at the slow corner on the synthesized partition, which leaves
        1.0, the rest kept for the top
    * - ``scan_*``
      - 6.0 ns (func), 28.0 ns (shift)
-     - the shift budget's share of the core period in func; in shift the top
-       pin's 20.0 and the route from the east edge, up to 6.3 ns on the final
-       top of run r17 (the first budget, 24.0, allowed 1 ns of it)
+     - in func a fixed 6.0 ns, tighter than the shift budget's share of the
+       core period (28.0 ns of the 50 ns shift cycle is about 7.5 ns of
+       13.333); in shift the top pin's 20.0 and the route from
+       the east edge, up to 6.3 ns on the final top of run r17 (the first
+       budget, 24.0, allowed 1 ns of it)
 
 The budgets are in ``constraints/pixel_stripe_budget.tcl``, and the top is
 checked against the same table for each of the four instances. The top's

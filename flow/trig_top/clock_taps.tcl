@@ -82,11 +82,17 @@ proc ::clock_taps::walk {root} {
 
 # TIMING
 # Arrivals are taken as sign-off takes them, midway between early and late
-# at the rising edge.
+# at the pin's active edge: the rise at registers, gates, buffers and the
+# partitions, the fall at the SRAMs' clock pins. On run r39's layout the
+# rise reached u_buffer2's clk0 at 5.775 ns at ss and the fall at 5.235, after
+# a chain of the tree builder's delay buffers with edges up to 0.71 ns slow,
+# so an aim by the rise put that pin 0.4 ns early by the clock report's rule.
 proc ::clock_taps::arrival {iterm} {
   variable corner
   set pin [get_pins [$iterm getName]]
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set found [::clock_arrival::at_vertex $vertex [expr {$edge eq "" ? "rise" : $edge}]]
   if {![dict exists $found core_clk $corner]} { return "" }
   expr {[dict get $found core_clk $corner] * 1e9}
 }

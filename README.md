@@ -347,10 +347,9 @@ the project's clock report (both levels' skew and `u_stripe3`'s arrival
 against the top's registers, since the flow aims the partition pins by the
 timing model's insertion, about 0.14 ns short of the linked design's); the
 die-area goal and the top's start density, which the row of SRAMs sets.
-The partition's func scan budget of 6.0 ns is described in the plan as the
-shift budget's share of the core period, which for 28.0 ns would be about
-7.5 ns; the table was not changed, and which figure is meant is not
-settled. No `make signoff` from a clean checkout has been run on the flow
+The partition's func scan budget is 6.0 ns, which the plan now states as a
+fixed figure tighter than the shift budget's share of the core period
+(about 7.5 ns); its earlier text called it that share. No `make signoff` from a clean checkout has been run on the flow
 of run r38; r35 showed that one rebuilds the partition unchanged, and r38
 built the top from synthesis.
 
