@@ -336,5 +336,23 @@ an estimate.
      - 0
      - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
      - as r27
+   * - r39
+     - top: the steps of make signoff on 5bea609 with r38's build folders (partition build and sign-off, top placement): the top from its tree (blocks aimed at all registers' mean, SRAM clk0 aimed, early leaves and block pins delayed, late branches reaching 1000 um); scripts run
+     - top 6_final and full sign-off: SIGNOFF OPEN on the die-area goal alone
+     - top +2.136, flat +0.073
+     - 0
+     - top +0.136 (ff)
+     - 0
+     - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
+     - as r27
+   * - r40
+     - top: as r39 on 50dc79f (clock pins timed at their active edge, the fall at the SRAMs); scripts run
+     - top 6_final and full sign-off: SIGNOFF OPEN on the die-area goal alone
+     - top +2.007, flat +0.073
+     - 0
+     - top +0.142 (ff)
+     - 0
+     - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -10,7 +10,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r38: the partitions in grey, the
+The picture shows the routed top of run r40: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
@@ -112,6 +112,26 @@ before), the SRAMs' `clk1` stands within 0.15 ns of their capture registers
 registers 0.270 ns early. The branch runs r36 and r37 led there
 (`runs/r35_clock_taps_and_scan_wires.rst`).
 
+**Every partition and SRAM clock pin of the top now meets the clock
+report, and the top's skew fell to 0.531 ns at ss; it stays `SIGNOFF
+OPEN` on the die-area goal alone.** The top's tree stage aims each
+partition pin at the mean of all the top's registers (the report's rule;
+the flow took the free registers' mean, about 0.1 ns earlier), aims each
+SRAM's write clock `clk0`, which the tree builder had left up to 0.5 ns
+late, gives early leaves and block pins delay buffers, lets branches more
+than 0.2 ns late reach 1000 um for an earlier net, and times each pin at its
+active edge, the fall at the SRAMs' clock pins, as the report does
+(`runs/r39_clock_aims.rst`). Run r40 (the steps of `make signoff` on
+commit `50dc79f`, with run r38's partition and the top from its tree)
+gave **`SIGNOFF OPEN trig_top`** on the die-area goal alone (28 passed,
+figures recorded): setup +2.007 ns at ss, hold +0.142 ns at ff, no router
+violation or antenna net. The partitions' registers stand -0.063 to +0.042
+ns from the top's at ss (`u_stripe3` -0.270 before) and pass; the top's
+`core_clk` skew is 0.531 ns at ss and 0.277 at ff (0.925 and 0.396 in r38),
+still over 0.40 and 0.20, set by `u_buffer1`'s and `u_buffer2`'s column
+branches and `u_bank`'s free registers. The partition is unchanged
+(`SIGNOFF PASS`, r35's layout), and its skew of 0.592 ns at ss still fails.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
@@ -129,15 +149,17 @@ from a clean checkout of commit `6247ac2`, and for both levels from run r33
 (`make signoff` on commit `15db6d4` with r29's build folder, the partition
 taken on from its routed database, `runs/r33_partition_signed_off.rst`), all of which run r35 (`make signoff` from a clean checkout of commit `c78072b`) rebuilt unchanged with r34's top, and for the top from run r38 (its
 clock pins tapped after the tree and hold repaired in its ECO rounds,
-`runs/r38_top_hold_in_eco_rounds.rst`), whose partition is r35's; the columns name
+`runs/r38_top_hold_in_eco_rounds.rst`), whose partition is r35's, and for the
+top from run r40 (its clock pins aimed by the clock report's rules,
+`runs/r39_clock_aims.rst`), whose partition is again r35's; the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.436 ns, met (r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r38 |
-| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.141 ns at ff, +0.218 ns at tt (r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r38 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.046 ns setup, +0.485 ns hold; func at ff +5.043 ns, +0.141 ns; shift +6.625 ns at ss and +11.369 ns at ff, hold +0.141 ns: pass (r33 func at ss +0.045; r29 -0.079 ns on 44 endpoints inside the partitions) | r38 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +2.007 ns, met (r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r40 |
+| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.142 ns at ff, +0.192 ns at tt (r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r40 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.073 ns setup, +0.445 ns hold; func at ff +5.034 ns, +0.141 ns; shift +6.692 ns at ss and +11.365 ns at ff, hold +0.141 ns: pass (r38 func at ss +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r40 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -150,11 +172,11 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and both ECO rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33, r38 |
 | antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34, r38 |
 | slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34, r38 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.286 ns at ss, clock slew 114 ps at tt: pass (r33: top 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r38 |
-| partition port budgets, all four instances | one budget per port | none over in either mode at either corner; func at ss worst `u_stripe0/scan_out[0]` 5.510 ns against 6.0 (r33: 12 of 708 over, worst 7.038 ns) | r38 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.211 ns at ss, clock slew 118 ps at tt: pass (r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r40 |
+| partition port budgets, all four instances | one budget per port | none over in either mode at either corner; func at ss worst `u_stripe0/scan_out[0]` 5.429 ns against 6.0 (r38 5.510; r33: 12 of 708 over, worst 7.038 ns) | r38, r40 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r38 |
-| power | estimate | top 129.0 mW, an estimate since the SRAMs have a typical view only (r33: 129.4); each partition 18.75 mW | r33, r38 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.965% (17.4 mV) | r40 |
+| power | estimate | top 129.2 mW, an estimate since the SRAMs have a typical view only (r38: 129.0; r33: 129.4); each partition 18.75 mW | r33, r40 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -337,21 +359,28 @@ with no overflow, IR drop, power, routing, KLayout DRC and LVS (runs r28,
 r29 and r33), the whole of the partition's sign-off (`SIGNOFF PASS`, run
 r33), the top's setup, hold, clocks, antennas, slew and capacitance (runs
 r33 and r34: its sign-off is open on the die-area goal alone; run r35
-rebuilt both from a clean checkout; run r38 again with the clock pins
-tapped after the tree), flat timing at both corners in both modes (runs
-r33, r35 and r38), the partition port budgets of all four instances in
-both modes at both corners (run r38), scan shift on the final netlists.
+rebuilt both from a clean checkout; runs r38 and r40 again with the clock
+pins tapped after the tree), flat timing at both corners in both modes (runs
+r33, r35, r38 and r40), the partition port budgets of all four instances in
+both modes at both corners (runs r38 and r40), each partition's arrival
+against the top's registers and each SRAM's `clk1` against its capture
+registers in the clock report (run r40), scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
-the project's clock report (both levels' skew and `u_stripe3`'s arrival
-against the top's registers, since the flow aims the partition pins by the
-timing model's insertion, about 0.14 ns short of the linked design's); the
-die-area goal and the top's start density, which the row of SRAMs sets.
+the project's clock report (both levels' skew: the top's 0.531 ns at ss
+and 0.277 at ff, set by a few gated column branches and free leaves that
+no tree net within reach brings nearer on the global route, where the flow
+can move pins but not add buffers; the partition's 0.592 ns, set by its
+rate loop's later slot clock, which its setup needs, and its early history
+rows); the die-area goal and the top's start density, which the row of
+SRAMs sets.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
 fixed figure tighter than the shift budget's share of the core period
-(about 7.5 ns); its earlier text called it that share. No `make signoff` from a clean checkout has been run on the flow
-of run r38; r35 showed that one rebuilds the partition unchanged, and r38
-built the top from synthesis.
+(about 7.5 ns); its earlier text called it that share. A `make signoff`
+from a clean checkout of commit `47b3186` (run clean1) rebuilt the
+partition byte for byte as r35's and was stopped in the top's placement to
+free its cores; runs r39 and r40 built the top from r38's placement, which
+came from synthesis on the same top sources.
 
 ## Use
 
