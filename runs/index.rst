@@ -354,5 +354,14 @@ an estimate.
      - 0
      - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
      - as r27
+   * - r41
+     - both levels: make signoff from a clean checkout of 50dc79f
+     - r35's partition and r40's top byte for byte; partition SIGNOFF PASS; top 28 passed, goals open, record failed (the commit held r38's figures)
+     - partition +0.0005, top +2.007, flat +0.073
+     - 0
+     - partition +0.150, top +0.142 (ff)
+     - 0
+     - as r40
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -167,3 +167,54 @@ session an inserted buffer stops the parasitics estimate (EST-0104, run
 r37). The
 free registers' leaves are delayed when early but never moved when late.
 These are the next causes to work on; no run has tried them.
+
+Run r41: a clean checkout of r40's flow
+---------------------------------------
+
+``make signoff`` from a fresh clone of commit ``50dc79f`` with an empty
+build folder. Both levels' ``6_final.odb``, ``6_final.def`` and
+``6_final.v`` came out identical byte for byte to r40's top and r35's
+partition (so do the top's placement, tree and global route), and every
+figure is r40's:
+
+.. code-block:: text
+
+   SIGNOFF PASS pixel_stripe: 28 passed
+   SIGNOFF FAIL trig_top (not signed off): 28 passed; failed: record; open: goals
+     fail setup_slack_ns: 2.0067, recorded as 1.4361 (within 0.267)
+     fail excepted_endpoints: 692, recorded as 698 (within 0.02)
+   four-state  pass, 24 triggers, 506 readout words
+   scan shift  pixel_stripe and trig_top pass
+   budgets     0 failing in func and shift at ss and ff
+   flat        FLAT PASS in all four sessions, func ss +0.073 ns
+   clock       top skew 0.531 ns at ss, 0.277 at ff: FAIL; partition 0.592: FAIL;
+               mismatches +0.042, -0.045, -0.063, +0.026: pass
+   utilization top 21.0% at the start: FAIL
+
+The ``record`` check failed because commit ``50dc79f`` still held run r38's
+recorded figures; r40's run recorded the new ones, which the next commit
+holds and which equal r41's.
+
+Trial exp43: delay buffers on the global route
+----------------------------------------------
+
+``global_route_post.tcl`` of commit ``e277fcb`` with the three delay passes
+added after the block pass, on run r40's tree (r40's clone, ``make`` of
+``5_1_grt.odb``; not on ``main``):
+
+- As written, the first ``insert_buffer`` inside the incremental route
+  stopped with ``EST-0104`` (inconsistent parasitics state), as in run r37.
+- With ``estimate_parasitics -placement`` before each ``insert_buffer``
+  (the next ``update`` routes the new nets and estimates on the global
+  route again), the passes ran on the global route's parasitics: 26 delay
+  buffers were kept, among them ``u_buffer1``'s column branches 0 and 3
+  (-0.139 and -0.132 ns to +0.049 and +0.058), ``u_matcher0`` (-0.204 to
+  -0.015), five readout branches and 15 free leaves.
+- The stage then stopped: the last incremental route ended congested
+  (GRT-0115), and the estimate after it failed with ``EST-0005`` (run
+  global_route before estimating parasitics for global routing). Nothing
+  after the global route ran, so the trial gives no sign-off figure.
+
+This is the next step on the top's skew: a buffer inserted on the global
+route's parasitics can be kept, and the incremental route's congestion at
+the end has to be dealt with first.

@@ -376,11 +376,14 @@ rows); the die-area goal and the top's start density, which the row of
 SRAMs sets.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
 fixed figure tighter than the shift budget's share of the core period
-(about 7.5 ns); its earlier text called it that share. A `make signoff`
-from a clean checkout of commit `47b3186` (run clean1) rebuilt the
-partition byte for byte as r35's and was stopped in the top's placement to
-free its cores; runs r39 and r40 built the top from r38's placement, which
-came from synthesis on the same top sources.
+(about 7.5 ns); its earlier text called it that share. Run r41, `make
+signoff` from a clean checkout of commit `50dc79f` (the flow of r40),
+rebuilt r35's partition and r40's top byte for byte (`6_final.odb`, `.def`
+and `.v` at both levels) and gave the same figures: `SIGNOFF PASS
+pixel_stripe`, and for `trig_top` 28 passed with the die-area goal open and
+the `record` check failed, since that commit still held r38's recorded
+figures (setup 1.436 ns against r40's 2.007); the next commit records r40's,
+which are r41's. Its scripts gave r40's results (`runs/r39_clock_aims.rst`).
 
 ## Use
 
