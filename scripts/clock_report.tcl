@@ -34,7 +34,6 @@ set clock_corner [setting CLOCK_CORNER slow]
 set clock_mode [setting CLOCK_MODE func]
 set clock_out [setting CLOCK_OUT build/clock]
 set clock_odb [setting CLOCK_ODB build/$clock_level/results/sky130hd/$clock_level/base/6_final.odb]
-set clock_spef [setting CLOCK_SPEF [file rootname $clock_odb].spef]
 set partition pixel_stripe
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tag ${clock_level}_${clock_corner}_$clock_mode
@@ -58,6 +57,13 @@ set skew_max [setting CLOCK_SKEW_LIMIT $skew_limit($clock_corner)]
 set mismatch_max [setting CLOCK_MISMATCH_LIMIT $mismatch_limit($clock_corner)]
 
 # INPUTS
+# The wires are sign-off's extraction of the level at the report's corner
+# (maximum RC with the ss cells, minimum with the ff cells), which flat
+# timing and the port budgets read too. Up to run r41 the report read the
+# flow's 6_final.spef, one nominal extraction, at both corners: on run r40's
+# top that gave 0.531 ns of skew at ss and 0.277 at ff, and sign-off's
+# extraction 0.539 and 0.224.
+set clock_spef [setting CLOCK_SPEF build/signoff/$clock_level/parasitics/$cell_corner($clock_corner).spef]
 set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$cell_corner($clock_corner).lib]
 set partition_lib build/$partition/views/${partition}_$clock_corner.lib
 set flat_arrivals [setting CLOCK_FLAT_ARRIVALS build/flat/${clock_mode}_$clock_corner/arrivals.txt]
@@ -66,7 +72,7 @@ if {$clock_level eq "trig_top"} {
 }
 set sdc_file constraints/${clock_level}_$clock_mode.sdc
 set layer_rc $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set inputs [list $clock_odb $sdc_file $layer_rc {*}$libraries]
+set inputs [list $clock_odb $clock_spef $sdc_file $layer_rc {*}$libraries]
 if {$clock_level eq "trig_top"} { lappend inputs $flat_arrivals }
 foreach file $inputs {
   if {![file exists $file]} { fail_now "$file is missing" }
@@ -82,13 +88,8 @@ set ::env(CONSTRAINTS_DIR) $root/constraints
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $layer_rc
-if {[file exists $clock_spef]} {
-  read_spef $clock_spef
-  set parasitics "read from $clock_spef"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, because $clock_spef does not exist"
-}
+read_spef $clock_spef
+set parasitics "read from $clock_spef"
 if {[info commands ::clock_arrival::latencies] eq ""} {
   fail_now "the SDC did not load the clock arrival procedures"
 }

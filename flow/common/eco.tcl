@@ -157,6 +157,15 @@ foreach net [$block getNets] {
   set routed_pins([$net getName]) [net_pins $net]
 }
 
+# CLOCK BALANCE
+# ECO_CLOCK_TCL names a script that changes the clock tree on the round's
+# extracted parasitics before the repairs, so that the hold repair sees the
+# new arrivals and the changed cells are placed and routed with the rest.
+if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
+  set seconds [eco_step clock_balance { source $::env(ECO_CLOCK_TCL) }]
+  eco_figures clock_balance $seconds
+}
+
 # REPAIR
 # With ECO_REPAIR_DESIGN set to upsize, the round does not run the resizer's
 # repair_design: each cell that drives a pin over its slew or capacitance

@@ -1,0 +1,305 @@
+# CLOCK BALANCE ON THE ROUTED TOP
+# Sourced by flow/common/eco.tcl (ECO_CLOCK_TCL) once the round has read its
+# extraction of the routed top and before its repairs, so that the hold
+# repair that follows sees the new arrivals.
+#
+# The tree stages (cts_post.tcl, global_route_post.tcl) aim the clock pins
+# on estimated parasitics, and the routed wires move the arrivals again: on
+# run r40's routed top (5_route), by this round's extraction, core_clk's
+# sinks stood from 5.469 to 6.004 ns at ss (skew 0.536 against 0.40) and
+# from 1.995 to 2.217 ns at ff (0.222 against 0.20), with u_bank's free
+# registers latest and the SRAM read-data capture registers earliest.
+#
+# Here the arrivals are the extracted wires' own. A master swap keeps every
+# pin and so the extracted parasitics, and STA times it exactly: each tree
+# buffer and clock gate in turn tries the next smaller and the next larger
+# master of its family, every sink below its driver is timed again (a swap
+# changes the load on that net and so its siblings too), and the swap stays
+# if it lowers the cost below and the pins that the cell drives keep their
+# slew limits. A smaller master delays what it drives, and on a long net it
+# can also hasten its siblings: on r40's top a smaller leaf beside u_buffer1's
+# SRAM moved its own registers 0.053 ns earlier at ss. The round's detailed
+# placement and routing then place and wire the swapped cells, and the next
+# round measures again on its own extraction.
+#
+# COST
+# At each corner, the skew over the limit, plus half the mean amount by which
+# the sinks stand before the floor (the latest sink less the limit and
+# margin), also over the limit. The first term holds the latest sink, the
+# second moves the early groups up even while the earliest sink stays.
+#
+# Sinks are counted as the clock report counts them: register clock pins and
+# the SRAMs' clock pins at their active edge. A cell with a partition's clock
+# pin below it, or on the net that it drives, is left alone, since those pins
+# are aimed by the model's insertion delay, not by their own arrival.
+source [file join [file dirname [info script]] clock_taps.tcl]
+source /opt/signoff/sdc.tcl
+
+namespace eval ::clock_eco {
+  variable corners {slow fast}
+  variable limit {slow 0.40 fast 0.20}   ;# ns, the clock report's skew limits
+  variable margin {slow 0.03 fast 0.015} ;# ns, kept below each limit
+  variable early_weight 0.5
+  variable gain 0.0005                   ;# least fall in the cost that a swap must give
+  variable register_slew_limit 0.175     ;# ns at ss, as mend_slew (0.15 at tt)
+  variable other_slew_limit 0.35         ;# ns at ss, on tree buffers and gates
+  variable passes 6
+  variable nodes {}
+  variable all {}
+}
+
+# THE TREE
+# Tree cells in order from the root, each with the sinks below it and the
+# cell that drives it ("" for the root net).
+proc ::clock_eco::collect {net parent} {
+  variable nodes
+  variable below
+  variable blocked
+  variable above
+  set sinks {}
+  set block 0
+  foreach term [::clock_taps::loads_of $net] {
+    set inst [$term getInst]
+    if {[::clock_taps::is_dummy $inst]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {[string match sky130_sram_* [$master getName]]} {
+        lappend sinks $term
+      } else {
+        set block 1
+      }
+      continue
+    }
+    if {[::clock_taps::is_gate $inst]} {
+      if {[[$term getMTerm] getName] ne "CLK"} continue
+      set out [[$inst findITerm GCLK] getNet]
+    } elseif {[::clock_taps::is_buffer $inst] && [::clock_taps::output_of $inst] ne ""} {
+      set out [[::clock_taps::output_of $inst] getNet]
+    } else {
+      lappend sinks $term
+      continue
+    }
+    set name [$inst getName]
+    lappend nodes $inst
+    set above($name) $parent
+    lassign [collect $out $name] sub sub_block
+    set below($name) $sub
+    set blocked($name) $sub_block
+    lappend sinks {*}$sub
+    set block [expr {$block || $sub_block}]
+  }
+  # A partition pin on this net is moved by any swap of its siblings.
+  if {$block} {
+    foreach term [::clock_taps::loads_of $net] {
+      set inst [$term getInst]
+      if {![[$inst getMaster] isBlock]} { set blocked([$inst getName]) 1 }
+    }
+  }
+  list $sinks $block
+}
+
+# The database escapes the brackets of bus bits in its names and STA does not.
+proc ::clock_eco::plain {name} { string map {\\ ""} $name }
+
+# The clock report's sinks: register and SRAM clock pins with an active edge,
+# as ::clock_arrival::latencies finds them. Other clock pins below the tree
+# (the antenna diodes on its nets) are left out of every cell's sinks.
+proc ::clock_eco::report_sinks {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} continue
+    dict set found [plain [get_full_name $pin]] 1
+  }
+  return $found
+}
+
+# TIMING
+# Arrival midway between early and late at the pin's active edge, at both
+# corners, as the clock report takes it.
+proc ::clock_eco::measure {terms} {
+  variable time
+  sta::worst_slack_cmd max
+  foreach term $terms {
+    set vertex [lindex [[get_pins [$term getName]] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    set found [::clock_arrival::at_vertex $vertex [expr {$edge eq "" ? "rise" : $edge}]]
+    if {![dict exists $found core_clk slow] || ![dict exists $found core_clk fast]} {
+      error "clock_eco: core_clk does not reach [$term getName] at both corners"
+    }
+    set time([$term getName]) [list [expr {[dict get $found core_clk slow] * 1e9}] \
+      [expr {[dict get $found core_clk fast] * 1e9}]]
+  }
+}
+# The cost of the present arrivals, and for the log each corner's range.
+proc ::clock_eco::cost {{ranges_var ""}} {
+  variable all
+  variable time
+  variable corners
+  variable limit
+  variable margin
+  variable early_weight
+  if {$ranges_var ne ""} { upvar 1 $ranges_var ranges }
+  set ranges {}
+  set total 0.0
+  foreach corner $corners index {0 1} {
+    set values [lmap term $all { lindex $time([$term getName]) $index }]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set bound [dict get $limit $corner]
+    set floor [expr {$high - $bound + [dict get $margin $corner]}]
+    set early 0.0
+    foreach value $values {
+      if {$value < $floor} { set early [expr {$early + $floor - $value}] }
+    }
+    set total [expr {$total + ($high - $low) / $bound + $early_weight * $early / [llength $values] / $bound}]
+    lappend ranges $corner $low $high
+  }
+  return $total
+}
+proc ::clock_eco::report {label} {
+  set value [cost ranges]
+  set line "Clock balance $label: cost [format %.4f $value]"
+  foreach {corner low high} $ranges {
+    append line [format "  %s %.3f to %.3f ns, skew %.3f" $corner $low $high [expr {$high - $low}]]
+  }
+  puts $line
+}
+
+# MASTERS
+# The next smaller and the next larger master of the cell's family.
+proc ::clock_eco::neighbours {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master - family drive]} { return {} }
+  set smaller ""
+  set larger ""
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}_(\[0-9\]+)\$" $name - size] || [get_property $cell dont_use]} continue
+    if {$size < $drive && ($smaller eq "" || $size > [lindex $smaller 1])} { set smaller [list $name $size] }
+    if {$size > $drive && ($larger eq "" || $size < [lindex $larger 1])} { set larger [list $name $size] }
+  }
+  set found {}
+  foreach choice [list $smaller $larger] {
+    if {$choice ne ""} { lappend found [lindex $choice 0] }
+  }
+  return $found
+}
+proc ::clock_eco::swap {inst master} {
+  replace_cell [lindex [get_cells [$inst getName]] 0] [lindex [get_lib_cells $master] 0]
+}
+proc ::clock_eco::slew_fits {inst} {
+  variable register_slew_limit
+  variable other_slew_limit
+  foreach term [::clock_taps::loads_of [[::clock_taps::output_of $inst] getNet]] {
+    set load [$term getInst]
+    set limit $other_slew_limit
+    if {![[$load getMaster] isBlock] && ![::clock_taps::is_buffer $load] && ![::clock_taps::is_gate $load]} {
+      set limit $register_slew_limit
+    }
+    if {[::clock_taps::slew $term] > $limit} { return 0 }
+  }
+  return 1
+}
+
+# ONE PASS
+# From the root down, each cell tries its neighbouring masters and keeps the
+# one that lowers the cost most.
+proc ::clock_eco::pass {} {
+  variable nodes
+  variable below
+  variable blocked
+  variable above
+  variable all
+  variable time
+  variable gain
+  set count 0
+  set before [cost]
+  foreach inst $nodes {
+    set name [$inst getName]
+    if {$blocked($name) || ![llength $below($name)]} continue
+    set parent $above($name)
+    set affected [expr {$parent eq "" ? $all : $below($parent)}]
+    set saved [lmap term $affected { set time([$term getName]) }]
+    set old [[$inst getMaster] getName]
+    set best $old
+    set best_cost $before
+    foreach master [neighbours $inst] {
+      swap $inst $master
+      measure $affected
+      set now [cost]
+      if {$now < $best_cost - $gain && [slew_fits $inst]} {
+        set best $master
+        set best_cost $now
+      }
+      foreach term $affected value $saved { set time([$term getName]) $value }
+    }
+    swap $inst $best
+    if {$best ne $old} {
+      measure $affected
+      puts [format "Clock balance: %s %s -> %s, cost %.4f -> %.4f (%d sinks below, %d timed)" \
+        $name $old $best $before $best_cost [llength $below($name)] [llength $affected]]
+      set before $best_cost
+      incr count
+    }
+  }
+  return $count
+}
+
+proc ::clock_eco::balance {} {
+  variable nodes
+  variable below
+  variable passes
+  variable all
+  set root [[ord::get_db_block] findNet core_clk]
+  set nodes {}
+  lassign [collect $root ""] found -
+  set counted [report_sinks]
+  set all {}
+  set other {}
+  foreach term $found {
+    if {[dict exists $counted [plain [$term getName]]]} {
+      lappend all $term
+    } else {
+      lappend other [$term getName]
+    }
+  }
+  foreach inst $nodes {
+    set name [$inst getName]
+    set below($name) [lmap term $below($name) {
+      if {![dict exists $counted [plain [$term getName]]]} continue
+      set term
+    }]
+  }
+  puts "Clock balance: [llength $nodes] tree cells, [llength $all] sinks,\
+    [llength $other] other clock pins left out ([lrange $other 0 3] ...)"
+  measure $all
+  report before
+  for {set round 1} {$round <= $passes} {incr round} {
+    set count [pass]
+    measure $all
+    report "after pass $round ($count swaps)"
+    if {!$count} break
+  }
+  extremes
+}
+
+# The earliest and latest sinks at each corner with their drivers, for the log.
+proc ::clock_eco::extremes {} {
+  variable all
+  variable time
+  foreach index {0 1} corner {slow fast} {
+    set sorted [lsort -real -index 1 [lmap term $all { list $term [lindex $time([$term getName]) $index] }]]
+    foreach {label part} [list earliest [lrange $sorted 0 4] latest [lrange $sorted end-4 end]] {
+      foreach item $part {
+        lassign $item term value
+        set driver [[::clock_taps::driver_of [$term getNet]] getInst]
+        puts [format "Clock balance %s %s %.3f ns %s driven by %s (%s)" $corner $label $value \
+          [$term getName] [$driver getName] [[$driver getMaster] getName]]
+      }
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+::clock_eco::balance
