@@ -477,8 +477,13 @@ Clock, power and scan
   give each driver of a pin over its slew or capacitance limit the strongest
   master of its family, or a buffer where it has none, and repair hold, since
   the block and global-route taps move clock arrivals after the flow's own
-  hold repair. Each round extracts the wires in a session of its own and
-  routes again only the nets it changed.
+  hold repair. Each of the top's rounds first balances ``core_clk`` on its
+  own extraction: each tree buffer and clock gate may take the next smaller
+  or larger master of its family where that lowers the skew over the
+  registers and SRAM clock pins at both corners within the slew limits, and
+  cells with a partition pin below or beside them keep theirs
+  (``flow/trig_top/clock_eco.tcl``). Each round extracts the wires in a
+  session of its own and routes again only the nets it changed.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical
   straps over its own rows. Partitions have met1 rails and met4 straps, which
   the top joins from met5. The static IR drop of 3% is shared as 1.5% at the
@@ -496,8 +501,8 @@ Clock, power and scan
   chain (index 20). No chain ends on a synchronizer's first stage.
 
 The final layout of each level is held to the clock limits below at both
-corners and in both modes. Insertion delay is taken midway between the early
-and the late arrival at each sink.
+corners and in both modes, on sign-off's extraction of that corner. Insertion
+delay is taken midway between the early and the late arrival at each sink.
 
 .. list-table::
    :header-rows: 1

@@ -363,5 +363,14 @@ an estimate.
      - 0
      - as r40
      - as r27
+   * - r42
+     - top: the steps of make signoff on 9ba5fca with r40's build folders (top from its routed database): both ECO rounds balance core_clk by master swaps on their own extraction; scripts run, the clock report on sign-off's extraction
+     - top 6_final and full sign-off: SIGNOFF OPEN on the die-area goal alone; the top passes the clock report (skew 0.397 ns at ss, 0.142 at ff)
+     - top +1.907, flat +0.073
+     - 0
+     - top +0.142 (ff)
+     - 0
+     - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.
