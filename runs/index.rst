@@ -372,5 +372,14 @@ an estimate.
      - 0
      - 0 router violations, KLayout DRC and LVS clean, 0 antenna nets, 0 slew and capacitance pins
      - as r27
+   * - r43
+     - both levels: make signoff from a clean checkout of 9ba5fca
+     - r35's partition and r42's top byte for byte; partition SIGNOFF PASS; top SIGNOFF OPEN, 29 passed, goals open; scripts as r42
+     - partition +0.0005, top +1.907, flat +0.073
+     - 0
+     - partition +0.150, top +0.142 (ff)
+     - 0
+     - as r42
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

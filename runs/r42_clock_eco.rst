@@ -20,6 +20,12 @@ What was run
   was not applicable there.
 - Trial exp45: a delay-buffer step after the swaps, on r42's first-round
   output (see Trials); not in the flow.
+- Run r43: ``make signoff`` from a clean checkout of commit ``9ba5fca``
+  with an empty build folder (see its section).
+- Trial exp46: the partition's first ECO round on r35's routed partition
+  with the same clock step (``ECO_CLOCK_TCL``), at four threads, and the
+  clock report on its result with the round's own extraction; not in the
+  partition's flow.
 
 Causes
 ------
@@ -152,3 +158,52 @@ kept no buffer, and after each trial the arrivals below the net no longer
 matched those before it by up to 0.045 ns: a pin taken off a net and put
 back loses its extracted wire in STA, so trials by insertion cannot be
 undone on extracted parasitics. Not in the flow.
+
+Trial exp46 ran the same clock step in the partition's first ECO round on
+r35's routed partition (the partition's rounds otherwise as in its flow,
+with their sizing-only setup repair):
+
+.. code-block:: text
+
+   round's extraction, before    ss 2.984 to 3.591 ns (0.607)   ff 1.065 to 1.284 (0.219)
+   after 6 passes (32 swaps)     ss 3.126 to 3.558    (0.432)   ff 1.108 to 1.275 (0.168)
+   clock step                    2,611 s
+   worst setup by the round      -0.122 ns at the start, -0.124 after the swaps,
+                                 +0.093 after its setup repair, -0.061 after routing
+   hold by the round             +0.150 ns at ff after its repair, +0.146 after routing
+   routed                        0 router violations, 0 antenna nets after two rounds
+   clock report on the result    ss 0.438 ns (3.137 to 3.575): FAIL; ff 0.166: pass
+   (the round's own extraction)
+
+The round's setup figure is taken on the flow's constraints and extraction,
+where the same layout before the round gave -0.122 ns against sign-off's
++0.0005, so the partition's sign-off setup after the round is not known;
+no sign-off was run on it. With the partition changed, the top must be
+built again on its new views, which did not fit in the session; a second
+round and that rebuild are the next step on the partition's skew.
+
+Run r43: a clean checkout of r42's flow
+---------------------------------------
+
+``make signoff`` from a fresh clone of commit ``9ba5fca`` with an empty
+build folder (about 230 min, beside the trials above). Both levels'
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` came out identical byte
+for byte to r42's top and r35's partition, and the top's ECO rounds printed
+r42's clock-balance figures line for line:
+
+.. code-block:: text
+
+   SIGNOFF PASS pixel_stripe: 28 passed
+   SIGNOFF OPEN trig_top (not signed off): 29 passed; open: goals
+     (record passed: that commit holds r40's recorded figures, and r42's are
+     within their tolerances)
+   four-state  pass, 24 triggers, 506 readout words
+   scan shift  pixel_stripe and trig_top pass
+   budgets     0 failing in func and shift at ss and ff
+   flat        FLAT PASS in all four sessions
+   clock       top skew 0.397 ns at ss, 0.142 at ff: pass in every mode and corner;
+               partition 0.610 and 0.220: FAIL
+   utilization top 21.0% at the start: FAIL; 28.4% at the end
+   make signoff exit status 2 (the partition's clock report and the top's
+   utilization)
+

@@ -151,7 +151,10 @@ ns. Its `core_clk` skew is 0.397 ns at ss and 0.142 at ff against 0.40 and
 0.20 (r40 0.539 and 0.224 on the same extraction), with 0.003 ns to spare
 at ss; the partitions' arrivals (-0.146 to -0.016 ns) and the SRAMs' `clk1`
 pass. The partition's skew, 0.610 ns at ss and 0.220 at ff on sign-off's
-extraction, still fails.
+extraction, still fails. Run r43, `make signoff` from a clean checkout of
+commit `9ba5fca`, rebuilt r35's partition and r42's top byte for byte and
+gave the same figures (`SIGNOFF PASS pixel_stripe`; `SIGNOFF OPEN
+trig_top`, 29 passed, the die-area goal open).
 
 ## Targets and results
 
@@ -394,9 +397,10 @@ clock report at both corners (run r42), scan shift on the final netlists.
 Open, each in `signoff/pending` with its figure, cause and attempts:
 the project's clock report at the partition (skew 0.610 ns at ss and 0.220
 at ff on sign-off's extraction, set by its rate loop's later slot clock,
-which its setup needs at +0.0005 ns, and its early history rows; the
-top's clock balance in the ECO rounds has not been tried on the
-partition); the die-area goal and the top's start density, which the row of
+which its setup needs at +0.0005 ns, and its early history rows; one
+partition ECO round with the top's clock balance took it to 0.438 ns at ss
+and 0.166 at ff by the round's extraction in trial exp46, not in the flow,
+since the top must then be built again on the new partition); the die-area goal and the top's start density, which the row of
 SRAMs sets. The top's skew at ss passes with 0.003 ns to spare, so a
 layout change elsewhere in the top can fail it again.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
