@@ -28,6 +28,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK SLEW
+# Every pin of the clock network (ports, tree buffers, clock gates, partition
+# and SRAM clock pins, register clock pins) is held to 0.24 ns at every
+# corner and mode. Sign-off holds register clock pins to 150 ps at the
+# typical corner; the kit's cells are about 1.6 times slower at the slow
+# corner, hence 0.24 ns there. The clock report (scripts/clock_report.tcl)
+# applies this limit at ss and ff in func and shift on the final layout.
+set_max_transition 0.24 -clock_path [all_clocks]
+
 # SRAM DERATES
 # The SRAMs have a typical view only, so their delays are scaled as the kit's
 # cells scale from typical: buf_2 and dfxtp_1 take 1.9 and 2.1 times their

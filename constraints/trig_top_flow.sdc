@@ -6,12 +6,6 @@ if {![info exists ::env(CONSTRAINTS_DIR)]} {
 set top_mode flow
 source $::env(CONSTRAINTS_DIR)/trig_top.sdc
 
-# CLOCK SLEW
-# Sign-off holds every clock pin to 150 ps at the typical corner, which the
-# flow does not load. The kit's cells are about 1.6 times slower at the slow
-# corner, so the tree and its repairs keep clock pins within 0.24 ns there.
-set_max_transition 0.24 -clock_path [all_clocks]
-
 # PARTITION SCAN PINS
 # In func the top's own scan budget (1.0 ns at the scan ports) leaves each
 # partition's scan wires most of a cycle, while the partition's budget table

@@ -482,7 +482,11 @@ Clock, power and scan
   or larger master of its family where that lowers the skew over the
   registers and SRAM clock pins at both corners within the slew limits, and
   cells with a partition pin below or beside them keep theirs
-  (``flow/trig_top/clock_eco.tcl``). Each round extracts the wires in a
+  (``flow/trig_top/clock_eco.tcl``). Before that, and once after the tree
+  is built, every tree net of either clock with a pin above 0.22 ns at ss
+  gets the next larger master of its driver while that lowers the net's
+  worst pin, which keeps the routed tree under the 0.24 ns clock-path
+  limit. Each round extracts the wires in a
   session of its own and routes again only the nets it changed.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical
   straps over its own rows. Partitions have met1 rails and met4 straps, which
@@ -536,11 +540,15 @@ delay is taken midway between the early and the late arrival at each sink.
      - as skew
      - The read data are launched at the falling edge and captured half a
        cycle later, and this path loses whatever the clock pins differ.
-   * - slew at every pin of the clock network
-     - 1.5 ns
-     - 1.5 ns
-     - This is the design's ``max_transition`` from the constraints, which
-       covers clock nets as well.
+   * - slew at every pin of the clock network (ports, tree buffers, clock
+       gates, partition and SRAM clock pins, register clock pins)
+     - top 0.24 ns, partition 1.5 ns
+     - top 0.24 ns, partition 1.5 ns
+     - The top's constraints set ``max_transition -clock_path`` to 0.24 ns
+       on every clock: sign-off holds register clock pins to 150 ps at the
+       typical corner, and the kit's cells are about 1.6 times slower at ss.
+       The partition's constraints set no clock-path limit, so its clock
+       pins are held to the design's ``max_transition`` of 1.5 ns.
 
 Sizes and margins
 -----------------

@@ -33,9 +33,13 @@ clock-report:
 # The self-test reads limits that no tree can meet and expects every check of
 # both levels to fail, so a crash or a skipped check does not pass it, and
 # gives the top a flat-timing arrivals file with a line that does not parse,
-# which must stop the report.
+# which must stop the report. A third case weakens one leaf of the top's tree
+# so that its register clock pins stand between the top's clock-path limit
+# (0.24 ns) and the design-wide max_transition (1.5 ns) at ss, and expects
+# the slew check to fail with the clock-path limit applied.
 CLOCK_SELFTEST := $(CLOCK_OUT)/selftest
 CLOCK_TIGHT := $(CLOCK_ROOT)/tests/cases/clock_limits_tightened.env
+CLOCK_WEAK_LEAF := $(CLOCK_ROOT)/tests/cases/clock_slew_weak_leaf.tcl
 
 clock-report-selftest:
 	mkdir -p $(CLOCK_SELFTEST)
@@ -63,6 +67,24 @@ clock-report-selftest:
 	  tail -3 $$log; echo "clock self-test FAILED: the broken arrivals file did not stop the report"; exit 1; \
 	fi; \
 	echo "clock self-test passed: $$(grep '^Clock check could not run' $$log)"
+	log=$(CLOCK_SELFTEST)/trig_top_weak_leaf.log; \
+	if CLOCK_LEVEL=trig_top CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_OUT=$(CLOCK_SELFTEST) \
+	  CLOCK_EDIT_TCL=$(CLOCK_WEAK_LEAF) $(CLOCK_REPORT) > $$log 2>&1; then \
+	  echo "clock self-test FAILED: the top report passed a weakened leaf"; exit 1; \
+	fi; \
+	if ! grep -q '^Test input: .*worst slew of its' $$log; then \
+	  tail -3 $$log; echo "clock self-test FAILED: the leaf was not weakened"; exit 1; \
+	fi; \
+	if ! grep -Eq '^clock pins above the slew limit +[1-9][0-9]* +0  FAIL$$' $$log; then \
+	  grep -E '^(clock pins above|Limit |Clock check could not run)' $$log; \
+	  echo "clock self-test FAILED: the slew check did not fail on the weakened leaf"; exit 1; \
+	fi; \
+	if ! awk '/ clock pins, worst / { found = 1; if ($$10 + 0 < 0.2399 || $$10 + 0 > 0.2401 || $$5 + 0 >= 1.5 || $$5 + 0 <= $$10 + 0) bad = 1 } \
+	  END { exit !(found && !bad) }' $$log; then \
+	  grep ' clock pins, worst ' $$log; \
+	  echo "clock self-test FAILED: the weakened leaf was not judged by the 0.24 ns clock-path limit below 1.5 ns"; exit 1; \
+	fi; \
+	echo "clock self-test passed: $$(grep ' clock pins, worst ' $$log)"
 
 # Utilization is judged where it starts, on the floorplan with its scan flops,
 # and reported on the final layout.

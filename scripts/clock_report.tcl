@@ -40,7 +40,9 @@ set tag ${clock_level}_${clock_corner}_$clock_mode
 
 # LIMITS
 # CLOCK_SKEW_LIMIT, CLOCK_MISMATCH_LIMIT and CLOCK_SLEW_LIMIT override them.
-# The slew limit is the design's max_transition from the SDC.
+# The slew limit is the SDC's: its clock-path max_transition where it sets
+# one (the top's 0.24 ns), else the design's max_transition (the partition's
+# SDC sets no clock-path limit, so its clock pins are held to its 1.5 ns).
 array set skew_limit {slow 0.40 fast 0.20}
 array set mismatch_limit {slow 0.25 fast 0.125}
 array set cell_corner {slow ss_100C_1v60 fast ff_n40C_1v95}
@@ -98,15 +100,59 @@ foreach clock [all_clocks] {
 }
 
 # SLEW LIMIT FROM THE SDC
+# write_sdc gives the design's limit as 'set_max_transition VALUE
+# [current_design]' and a clock-path limit as one line a clock,
+# 'set_max_transition -clock_path VALUE [get_clocks {NAME}]'. Any other
+# max_transition line stops the report, and so do clock-path limits that
+# differ between clocks, since one limit is applied to every clock pin.
 set written $clock_out/$tag.sdc
 write_sdc $written
 set handle [open $written]
 set text [read $handle]
 close $handle
-if {![regexp -line {^set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]} $text -> design_slew]} {
+set path_slew {}
+foreach line [regexp -all -inline -line {^set_max_transition\M.*$} $text] {
+  if {[regexp {^set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]$} $line -> value]} {
+    set design_slew $value
+  } elseif {[regexp {^set_max_transition\s+-clock_path\s+([0-9.eE+-]+)\s+\[get_clocks \{([^\}]+)\}\]$} $line -> value clock]} {
+    dict set path_slew $clock $value
+  } else {
+    fail_now "$written has a max_transition line that does not parse: $line"
+  }
+}
+if {![info exists design_slew]} {
   fail_now "the SDC sets no max_transition on the design"
 }
-set slew_max [setting CLOCK_SLEW_LIMIT $design_slew]
+if {[dict size $path_slew]} {
+  set values [lsort -unique -real [dict values $path_slew]]
+  if {[llength $values] != 1} {
+    fail_now "the SDC's clock-path max_transition differs between clocks: $path_slew"
+  }
+  foreach clock [get_clocks *] {
+    if {![dict exists $path_slew [get_name $clock]]} {
+      fail_now "the SDC sets no clock-path max_transition on [get_name $clock]"
+    }
+  }
+  set sdc_slew [lindex $values 0]
+  set slew_source "the SDC's clock-path max_transition"
+} else {
+  set sdc_slew $design_slew
+  set slew_source "the SDC's design max_transition; it sets no clock-path limit"
+}
+set slew_max [setting CLOCK_SLEW_LIMIT $sdc_slew]
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+  set slew_source "CLOCK_SLEW_LIMIT"
+}
+
+# TEST INPUT
+# CLOCK_EDIT_TCL names a script that changes the design in this session
+# only, for the self-test's deliberate faults. The database is not written.
+set clock_edit [setting CLOCK_EDIT_TCL ""]
+if {$clock_edit ne ""} {
+  if {![file exists $clock_edit]} { fail_now "$clock_edit is missing" }
+  puts "Test input: $clock_edit"
+  source $clock_edit
+}
 
 # INSERTION DELAY
 # Latency is taken midway between the early and the late arrival at the
@@ -303,6 +349,7 @@ foreach pin $network_pins {
 if {!$slew_pins} { fail_now "no clock network pin found" }
 puts ""
 puts "CLOCK SLEW, NS"
+puts "Limit [format %.3f $slew_max] from $slew_source"
 puts [format "%d clock pins, worst %.3f at %s, %d above %.3f" $slew_pins $worst_slew $worst_pin [llength $over] $slew_max]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
   puts [format "  %.3f %s" {*}$entry]

@@ -15,8 +15,8 @@
 # buffer and clock gate in turn tries the next smaller and the next larger
 # master of its family, every sink below its driver is timed again (a swap
 # changes the load on that net and so its siblings too), and the swap stays
-# if it lowers the cost below and the pins that the cell drives keep their
-# slew limits. A smaller master delays what it drives, and on a long net it
+# if it lowers the cost below and the pins on the nets into and out of the
+# cell keep their slew limits. A smaller master delays what it drives, and on a long net it
 # can also hasten its siblings: on r40's top a smaller leaf beside u_buffer1's
 # SRAM moved its own registers 0.053 ns earlier at ss. The round's detailed
 # placement and routing then place and wire the swapped cells, and the next
@@ -27,6 +27,10 @@
 # the sinks stand before the floor (the latest sink less the limit and
 # margin), also over the limit. The first term holds the latest sink, the
 # second moves the early groups up even while the earliest sink stays.
+#
+# Before the swaps, every net of both clocks' trees with a pin above the
+# tree slew limit gets a larger driver (::clock_taps::mend_tree_slew), on the
+# same extracted parasitics.
 #
 # Sinks are counted as the clock report counts them: register clock pins and
 # the SRAMs' clock pins at their active edge. A cell with a partition's clock
@@ -42,7 +46,7 @@ namespace eval ::clock_eco {
   variable early_weight 0.5
   variable gain 0.0005                   ;# least fall in the cost that a swap must give
   variable register_slew_limit 0.175     ;# ns at ss, as mend_slew (0.15 at tt)
-  variable other_slew_limit 0.35         ;# ns at ss, on tree buffers and gates
+  variable other_slew_limit 0.22         ;# ns at ss, on tree buffers, gates and blocks
   variable passes 6
   variable nodes {}
   variable all {}
@@ -188,16 +192,31 @@ proc ::clock_eco::neighbours {inst} {
 proc ::clock_eco::swap {inst master} {
   replace_cell [lindex [get_cells [$inst getName]] 0] [lindex [get_lib_cells $master] 0]
 }
-proc ::clock_eco::slew_fits {inst} {
+# The pins on the nets into and out of the cell, since a larger master also
+# loads the net that drives it. A swap fits if each pin keeps its limit, or
+# was above it already and gets no worse.
+proc ::clock_eco::pin_slews {inst} {
+  set slews {}
+  set input [expr {[::clock_taps::is_gate $inst] ? [$inst findITerm CLK] : [::clock_taps::input_of $inst]}]
+  foreach net [list [$input getNet] [[::clock_taps::output_of $inst] getNet]] {
+    foreach term [::clock_taps::loads_of $net] {
+      dict set slews [$term getName] [list $term [::clock_taps::slew $term]]
+    }
+  }
+  return $slews
+}
+proc ::clock_eco::slew_fits {inst before} {
   variable register_slew_limit
   variable other_slew_limit
-  foreach term [::clock_taps::loads_of [[::clock_taps::output_of $inst] getNet]] {
+  dict for {name entry} [pin_slews $inst] {
+    lassign $entry term now
     set load [$term getInst]
     set limit $other_slew_limit
     if {![[$load getMaster] isBlock] && ![::clock_taps::is_buffer $load] && ![::clock_taps::is_gate $load]} {
       set limit $register_slew_limit
     }
-    if {[::clock_taps::slew $term] > $limit} { return 0 }
+    if {$now <= $limit} continue
+    if {![dict exists $before $name] || $now > [lindex [dict get $before $name] 1] + 0.001} { return 0 }
   }
   return 1
 }
@@ -224,11 +243,12 @@ proc ::clock_eco::pass {} {
     set old [[$inst getMaster] getName]
     set best $old
     set best_cost $before
+    set old_slews [pin_slews $inst]
     foreach master [neighbours $inst] {
       swap $inst $master
       measure $affected
       set now [cost]
-      if {$now < $best_cost - $gain && [slew_fits $inst]} {
+      if {$now < $best_cost - $gain && [slew_fits $inst $old_slews]} {
         set best $master
         set best_cost $now
       }
@@ -302,4 +322,7 @@ proc ::clock_eco::extremes {} {
 }
 
 set_propagated_clock [all_clocks]
+set ::clock_taps::parasitics extracted
+set clock_block [ord::get_db_block]
+::clock_taps::mend_tree_slew [list [$clock_block findNet core_clk] [$clock_block findNet port_clk]]
 ::clock_eco::balance

@@ -14,8 +14,9 @@ namespace eval ::clock_taps {
   variable fanout_limit 24
   variable slew_limit 0.22       ;# ns at ss, on any load of a net that is tapped
   variable sink_slew_limit 0.175 ;# ns at ss, under 0.15 at tt after global routing
-  variable block_slew_limit 0.70 ;# ns at ss, on a partition's clock pin
-  variable buffer_slew_limit 0.35 ;# ns at ss, on a tree buffer of a net that a gate joins
+  variable block_slew_limit 0.22 ;# ns at ss, on a block's clock pin and the buffers beside it
+  variable buffer_slew_limit 0.22 ;# ns at ss, on a tree buffer of a net that a gate joins
+  variable tree_slew_limit 0.22  ;# ns at ss, on every pin of the tree after the moves
   variable buffer_cell sky130_fd_sc_hd__clkbuf_16
   variable passes 16
   variable delay_cell sky130_fd_sc_hd__clkbuf_2
@@ -128,11 +129,7 @@ proc ::clock_taps::worst_register_slew {net} {
   tcl::mathfunc::max {*}$values
 }
 # A net that a gate joins: its register and gate pins within slew_limit,
-# its tree buffers within buffer_slew_limit. Sign-off's clock slew check
-# counts register pins only, and a tree buffer takes a slower edge with a
-# small change in its delay, which the passes time. On run r33's tree the
-# late branches' nearest nets of the right arrival were tree nets at
-# 0.219 ns, which any gate took over 0.22.
+# its tree buffers within buffer_slew_limit.
 proc ::clock_taps::slew_fits {net} {
   variable slew_limit
   variable buffer_slew_limit
@@ -150,13 +147,6 @@ proc ::clock_taps::slew_fits {net} {
   expr {$registers <= $slew_limit && $buffers <= $buffer_slew_limit}
 }
 # Block pins and the tree buffers beside them, held to block_slew_limit.
-# Sign-off's clock slew check counts register pins only (4,638 of the 4,650
-# clock pins of run r34), and the partition's own sign-off drives its clock
-# port from a buf_2, which gives its root buffers 0.73 ns of slew at ss (run
-# r33's partition with its flow extraction). A partition pin stands up to
-# 560 um from its leaf driver, so the leaf's tree buffers share its
-# transition (0.36 ns at ss on delaybuf_37_core_clk beside u_stripe0, run
-# r33's tree by the placement estimate).
 proc ::clock_taps::worst_block_slew {net} {
   set values {0.0}
   foreach term [loads_of $net] {
@@ -177,7 +167,7 @@ proc ::clock_taps::update {} {
     global_route -end_incremental -allow_congestion
     global_route -start_incremental
   }
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} { estimate_parasitics -$parasitics }
   sta::worst_slack_cmd max
 }
 
@@ -672,4 +662,76 @@ proc ::clock_taps::mend_slew {root} {
       }
     }
   }
+}
+
+# TREE SLEW
+# The SDC holds every pin of the clock network to 0.24 ns, and the moves
+# above hold the pins that they change. A net of either clock's tree with any
+# pin above tree_slew_limit gets its driver's next larger master, as long as
+# that lowers the net's worst pin, and the tree is walked from the roots
+# again while a driver changes, since a larger master loads the net above it.
+proc ::clock_taps::tree_nets {root} {
+  lassign [walk $root] nets gates -
+  set seen {}
+  while {[llength $gates]} {
+    set gates [lassign $gates gate]
+    if {[dict exists $seen [$gate getName]]} continue
+    dict set seen [$gate getName] 1
+    lassign [walk [[$gate findITerm GCLK] getNet]] gated_nets gated_gates -
+    lappend nets {*}$gated_nets
+    lappend gates {*}$gated_gates
+  }
+  return $nets
+}
+proc ::clock_taps::larger_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master - family drive]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}_(\[0-9\]+)\$" $name - size] || [get_property $cell dont_use]} continue
+    if {$size > $drive && ($best eq "" || $size < [lindex $best 1])} { set best [list $name $size] }
+  }
+  lindex $best 0
+}
+proc ::clock_taps::resize {inst master} {
+  replace_cell [lindex [get_cells [string map {\\ ""} [$inst getName]]] 0] [lindex [get_lib_cells */$master] 0]
+}
+proc ::clock_taps::mend_tree_slew {roots} {
+  variable tree_slew_limit
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set changed 0
+    set left {}
+    foreach root $roots {
+      foreach net [tree_nets $root] {
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set worst [worst_slew $net]
+        while {$worst > $tree_slew_limit} {
+          set larger [larger_master $inst]
+          if {$larger eq ""} break
+          set old [[$inst getMaster] getName]
+          resize $inst $larger
+          update
+          set now [worst_slew $net]
+          if {$now >= $worst - 0.001} {
+            resize $inst $old
+            update
+            break
+          }
+          puts [format "Tree slew: %s %s -> %s, worst pin of %s %.3f -> %.3f ns" \
+            [$inst getName] $old $larger [$net getName] $worst $now]
+          set worst $now
+          incr changed
+        }
+        if {$worst > $tree_slew_limit} { lappend left [list [$net getName] $worst] }
+      }
+    }
+    if {!$changed} break
+  }
+  foreach entry $left {
+    puts [format "Tree slew: %s left at %.3f ns, above %.3f" {*}$entry $tree_slew_limit]
+  }
+  return [llength $left]
 }

@@ -56,4 +56,7 @@ for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
 # checked again.
 ::clock_taps::mend_slew $clock_root
 
+# TREE SLEW
+::clock_taps::mend_tree_slew [list $clock_root [[ord::get_db_block] findNet port_clk]]
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
