@@ -34,7 +34,7 @@ Ports
    * - ``port_clk``
      - in
      -
-     - register port clock, 25 MHz, asynchronous to ``core_clk``
+     - register port clock, up to 25 MHz, asynchronous to ``core_clk``
    * - ``port_rst_n``
      - in
      - async
@@ -149,8 +149,8 @@ Pixel processing
 Each pixel has a boxcar sum of its last ``D`` valid samples, where ``D`` is the
 build parameter ``BOXCAR_DEPTH`` of ``pixel_stripe`` (6, readable in the
 ``BUILD`` register), a threshold ``thr`` (13 bits, unsigned) and a hit
-counter ``cnt`` (8 bits). The following happens at each visit of a pixel with
-``dig_valid`` high, in this order:
+counter ``cnt`` (8 bits). At each visit of a pixel with ``dig_valid`` high, in
+every recording state, the following happens in this order:
 
 1. The visit is counted: ``f = min(f + 1, D)``, where ``f`` is 0 after a core
    reset.
@@ -168,7 +168,9 @@ Rate loop, for a visit with ``dig_valid`` high:
 * Otherwise, with ``c = min(cnt + hit, 255)``: in the last period of a rate
   interval, ``thr = min(thr + THR_STEP, THR_MAX)`` if ``c > RATE_HIGH``,
   ``thr = max(thr - THR_STEP, THR_MIN)`` if ``c < RATE_LOW``, ``thr`` is kept
-  otherwise, and ``cnt = 0``. In any other period ``cnt = c``.
+  otherwise, and ``cnt = 0``. If both conditions hold (possible with
+  ``RATE_LOW`` above ``RATE_HIGH``), the step up is taken. In any other period
+  ``cnt = c``.
 
 The sums in the ``min`` and ``max`` are taken without overflow, so ``thr``
 stays within 0 to 8191 (``THR_MAX`` is checked first, then 8191, and
@@ -178,7 +180,8 @@ The rate interval counts periods whose slot-7 cycle has ``dig_valid`` high. It
 is held at 0 while ``CTRL.rate_enable`` is 0. While enabled, a period is the
 last of its interval if the count is ``RATE_INTERVAL - 1`` (``RATE_INTERVAL``
 of 0 counts as 1), and the count returns to 0 at that period's slot-7 cycle.
-The count is the same for every pixel of a period.
+If that slot-7 cycle has ``dig_valid`` low, the count is kept, so the next
+period is the last again. The count is the same for every pixel of a period.
 
 Records and the ring
 --------------------
@@ -288,8 +291,8 @@ Recording states
 
 Recording starts from stopped at the beginning of a period, when
 ``CTRL.record_enable`` is 1. The period that starts is the first one whose
-slot-0 sample is captured at or after the first edge at which the core takes
-samples. That edge is:
+slot-0 sample is captured at or after the first edge at which a period may
+start. That edge is:
 
 * after a core reset, edge 2, counting as edge 0 the first edge at which
   ``core_rst_n`` is high (the reset synchronizer's two stages),
@@ -330,8 +333,9 @@ streams
 
 * header word 0: ``{8'd0, n[7:0], 5'd0, class[2:0], position[7:0]}``
 * header word 1: ``{16'd0, timestamp[15:0]}``
-* the records of periods ``p - n + 1`` to ``p``, oldest period first and
-  columns 0 to 3 within a period, for stripe 0, then stripe 1, 2 and 3,
+* the records of periods ``p - n + 1`` to ``p``, all ``n`` periods of stripe 0
+  (``4*n`` words, oldest period first, columns 0 to 3 within a period), then
+  those of stripes 1, 2 and 3,
 
 that is ``2 + 16*n`` words. ``n = min(W + 1, p - s + 1)``, with ``s`` the first
 period of this recording, so the readout holds every period that the map could
@@ -343,6 +347,10 @@ A word is transferred at an edge where ``ro_valid`` and ``ro_ready`` are both
 high. Once ``ro_valid`` is high it stays high, with ``ro_data`` unchanged,
 until that word is transferred. ``ro_ready`` may change in any cycle and may be
 high while ``ro_valid`` is low. ``ro_valid`` is low outside readout.
+
+If ``trig_valid`` rises at edge ``T``, ``ro_valid`` rises at edge ``T + 6``.
+With ``ro_ready`` high, a word is then transferred at every edge from ``T + 7``
+until the last.
 
 Timebase
 --------
@@ -371,8 +379,9 @@ The port is a four-phase handshake on ``port_clk``:
 
 A write is applied to the core register between the rise of ``cfg_req`` and the
 rise of ``cfg_ack``, exactly once, unless a reset intervenes as stated below. A
-transfer takes about 8 to 12 ``port_clk`` cycles, since the request and
-acknowledge each cross two synchronizer stages in both directions.
+transfer takes about 8 to 12 ``port_clk`` cycles at 25 MHz, since the request
+and acknowledge each cross two synchronizer stages in both directions.
+``port_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are both low.
 
 .. list-table:: Registers (16-bit, unused bits read 0, writes to read-only or unmapped addresses are ignored, unmapped addresses read 0)
    :header-rows: 1
@@ -449,6 +458,11 @@ specified. To see an exact result, change ``CTRL.rate_enable``,
 ``RATE_INTERVAL`` and the threshold registers while ``dig_valid`` is low, and
 ``WINDOW`` before the start that should use it.
 
+``STATUS`` shows recording from the edge after the one that captures the slot-0
+sample of the period that starts, finishing from the edge at which
+``trig_valid`` rises, readout from the next edge, and stopped from the edge
+after the one that transfers the last readout word.
+
 Resets
 ------
 
@@ -517,9 +531,9 @@ Requests that meet
    * - ``ts_sync`` during finishing or readout
      - zeroes the timebase as usual, while the header keeps the timestamp of
        the trigger
-   * - a match in the same map state as the end of recording (a clear of
-       ``record_enable``)
-     - no trigger
-   * - ``trigger_enable`` written to 1 while the map holds a match
-     - a trigger from a map state after the write, at an edge that is not
-       specified
+   * - a write of ``CTRL`` that meets a match
+     - acts on every match whose ``trig_valid`` would rise after the edge at
+       which the register changes. A clear of ``record_enable`` or
+       ``trigger_enable`` gives no trigger for such a match, and
+       ``trigger_enable`` set to 1 gives a trigger from the first of them, at
+       its usual latency
