@@ -21,7 +21,7 @@ namespace eval ::clock_taps {
   variable passes 16
   variable delay_cell sky130_fd_sc_hd__clkbuf_2
   variable delay_limit 4         ;# buffers added before one gate, leaf or block pin
-  variable block_delay_cell sky130_fd_sc_hd__clkbuf_8
+  variable block_delay_cell sky130_fd_sc_hd__clkbuf_16
   variable buffers 0
   variable removed {}
   variable tried {}
@@ -734,4 +734,42 @@ proc ::clock_taps::mend_tree_slew {roots} {
     puts [format "Tree slew: %s left at %.3f ns, above %.3f" {*}$entry $tree_slew_limit]
   }
   return [llength $left]
+}
+
+# CLOCK PORTS
+# The constraints drive each clock port from a buf_2, which reached the
+# tree's root buffers 646 um away at 1.16 ns (port_clk) and 235 um away at
+# 0.55 ns (core_clk) at ss. A buffer at the pin, and repeaters on the single
+# wire from it to the root while that wire is slow, delay every sink of the
+# clock alike and so leave its skew as it is.
+proc ::clock_taps::buffer_port {name cell} {
+  variable tree_slew_limit
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name clkbuf_port_$name -net_name clknet_port_$name
+  update
+  set port_net [[$block findBTerm $name] getNet]
+  set net [[output_of [[lindex [loads_of $port_net] 0] getInst]] getNet]
+  for {set count 1} {$count <= 4} {incr count} {
+    set loads [loads_of $net]
+    set worst [worst_slew $net]
+    puts [format "Clock port %s: net %s, %d loads, worst pin %.3f ns" $name [$net getName] [llength $loads] $worst]
+    if {[llength $loads] != 1 || $worst <= $tree_slew_limit} break
+    lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+    lassign [load_location [lindex $loads 0]] load_x load_y
+    set driver [[driver_of $net] getInst]
+    insert_buffer -net [get_nets [string map {\\ ""} [$net getName]]] -buffer_cell $cell \
+      -location [list [expr {($driver_x + $load_x) / 2000.0}] [expr {($driver_y + $load_y) / 2000.0}]] \
+      -buffer_name clkbuf_port_${name}_$count -net_name clknet_port_${name}_$count
+    update
+    set net [[output_of [[lindex [loads_of [[output_of $driver] getNet]] 0] getInst]] getNet]
+  }
+}
+proc ::clock_taps::load_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} { return [pin_location $iterm] }
+  [$iterm getInst] getLocation
 }

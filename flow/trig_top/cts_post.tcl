@@ -7,8 +7,13 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set clock_root [[ord::get_db_block] findNet core_clk]
+set clock_roots [list $clock_root [[ord::get_db_block] findNet port_clk]]
 ::clock_taps::update
 ::clock_taps::mend_slew $clock_root
+
+# CLOCK PORTS
+::clock_taps::buffer_port core_clk sky130_fd_sc_hd__clkbuf_16
+::clock_taps::buffer_port port_clk sky130_fd_sc_hd__clkbuf_16
 
 # GATED BRANCHES
 # The tree builder hangs the 27 clock gates on the macro tree, each behind a
@@ -57,6 +62,6 @@ for {set pass 1} {$pass <= $::clock_taps::passes} {incr pass} {
 ::clock_taps::mend_slew $clock_root
 
 # TREE SLEW
-::clock_taps::mend_tree_slew [list $clock_root [[ord::get_db_block] findNet port_clk]]
+::clock_taps::mend_tree_slew $clock_roots
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
