@@ -445,9 +445,11 @@ columns take about 1,966 um, and with no band at all it gives about
 Clock, power and scan
 ---------------------
 
-* ``core_clk`` enters at the north centre. The tree taps each partition's clock
-  pin earlier by the partition's own insertion delay, so that partition and top
-  registers see one arrival. SRAM clock pins are balanced with the capture
+* ``core_clk`` enters at the north centre and ``port_clk`` at the west edge,
+  each into a ``clkbuf_16`` at its pin, since the constraints drive clock
+  ports from a ``buf_2``. The tree taps each partition's clock pin earlier by
+  the partition's own insertion delay, so that partition and top registers
+  see one arrival. SRAM clock pins are balanced with the capture
   registers beside them. Flat timing checks the result.
 * The partition's tree is built on ``core_clk`` and its 16 slot clocks. Each
   of the 392 row gates drives one ``clkbuf_16`` among its flops, outside the
@@ -485,8 +487,9 @@ Clock, power and scan
   (``flow/trig_top/clock_eco.tcl``). Before that, and once after the tree
   is built, every tree net of either clock with a pin above 0.22 ns at ss
   gets the next larger master of its driver while that lowers the net's
-  worst pin, which keeps the routed tree under the 0.24 ns clock-path
-  limit. Each round extracts the wires in a
+  worst pin. The tree builder's trunk and cluster nets, which a
+  ``clkbuf_16`` drives across up to 2.2 mm, have no larger master and stay
+  above the 0.24 ns clock-path limit. Each round extracts the wires in a
   session of its own and routes again only the nets it changed.
 * The top's grid has met5 horizontal straps (power only) and met4 vertical
   straps over its own rows. Partitions have met1 rails and met4 straps, which

@@ -381,5 +381,14 @@ an estimate.
      - 0
      - as r42
      - as r27
+   * - r44
+     - both levels: make signoff on c339bba from an empty build folder; the clock report applies the top's 0.24 ns clock-path slew limit, the flow holds its clock moves to 0.22 ns, a clkbuf_16 at each clock pin (trials r44a, exp47, exp48 and repeaters on r44a's tree stopped at the tree stage)
+     - both levels 6_final and full sign-off: partition SIGNOFF PASS; top SIGNOFF OPEN, 29 passed, goals open; clock report at the top fails: slew 1.010 ns at ss and 0.472 at ff against 0.24, skew 0.420 ns at ss
+     - partition +0.0005, top +1.921, flat +0.075
+     - 0
+     - partition +0.150, top +0.138 (ff)
+     - 0
+     - as r42
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

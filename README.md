@@ -10,7 +10,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r42: the partitions in grey, the
+The picture shows the routed top of run r44: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
@@ -132,8 +132,8 @@ still over 0.40 and 0.20, set by `u_buffer1`'s and `u_buffer2`'s column
 branches and `u_bank`'s free registers. The partition is unchanged
 (`SIGNOFF PASS`, r35's layout), and its skew of 0.592 ns at ss still fails.
 
-**The top now passes every check of the clock report; it stays `SIGNOFF
-OPEN` on the die-area goal alone.** Each of the top's two ECO rounds now
+**Run r42's top passed every check of the clock report as the report then
+stood (its slew limit was the design-wide 1.5 ns, see below).** Each of the top's two ECO rounds
 balances `core_clk` on its own extraction of the routed top before its
 repairs (`flow/trig_top/clock_eco.tcl`): every tree buffer and clock gate
 tries its neighbouring masters, the sinks on its driver's net are timed
@@ -156,6 +156,24 @@ commit `9ba5fca`, rebuilt r35's partition and r42's top byte for byte and
 gave the same figures (`SIGNOFF PASS pixel_stripe`; `SIGNOFF OPEN
 trig_top`, 29 passed, the die-area goal open).
 
+**The top's clock-path slew limit is now measured, and the top misses it.**
+The top's constraints limit every clock pin to 0.24 ns
+(`set_max_transition -clock_path`), and the clock report now applies that
+limit at ss and ff in both modes; it had applied the design-wide 1.5 ns,
+and OpenSTA does not count clock-path limits among its slew violations, so
+neither the flow nor sign-off saw it. Run r44 (`make signoff` on commit
+`c339bba` with an empty build folder, `runs/r44_clock_path_slew.rst`) holds
+the flow's own moves and swaps of clock pins to 0.22 ns at ss, gives each
+slow tree net a larger driver where one exists and puts a `clkbuf_16` at
+each clock pin. Its top's clock pins reach 1.010 ns at ss (362 pins over
+0.24) and 0.472 ns at ff (90 pins), all on the tree builder's trunks and
+cluster nets, which a `clkbuf_16` drives across up to 2.2 mm. Three
+attempts missed the limit (see `signoff/pending`), and its `core_clk` skew
+at ss rose to 0.420 ns against 0.40 (run r42 0.397). Sign-off of the top
+is `SIGNOFF OPEN` on the die-area goal (29 passed with the record of this
+run), setup +1.921 ns at ss, hold +0.138 ns at ff; the partition is
+`SIGNOFF PASS`, rebuilt unchanged in figures.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
@@ -177,15 +195,17 @@ clock pins tapped after the tree and hold repaired in its ECO rounds,
 top from run r40 (its clock pins aimed by the clock report's rules,
 `runs/r39_clock_aims.rst`), whose partition is again r35's, and for the
 top from run r42 (its clock balanced in the ECO rounds,
-`runs/r42_clock_eco.rst`), whose partition is r35's; the columns name
+`runs/r42_clock_eco.rst`), whose partition is r35's, and for the top from
+run r44 (`make signoff` on commit `c339bba` from an empty build folder,
+`runs/r44_clock_path_slew.rst`), whose partition has r35's figures; the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.907 ns, met (r40 +2.007, r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r42 |
-| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.142 ns at ff, +0.238 ns at tt (r40: +0.142, +0.192; r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r42 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.073 ns setup, +0.478 ns hold; func at ff +5.005 ns, +0.142 ns; shift +6.693 ns at ss and +11.366 ns at ff: pass (r40 func at ss +0.073; r38 +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r42 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.921 ns, met (r42 +1.907, r40 +2.007, r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r44 |
+| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.138 ns at ff, +0.228 ns at tt (r42: +0.142, +0.238; r40: +0.142, +0.192; r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r44 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.075 ns setup, +0.481 ns hold; func at ff +5.027 ns, +0.138 ns; shift +6.559 ns at ss and +11.387 ns at ff: pass (r42 func at ss +0.073; r40 +0.073; r38 +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r44 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -198,12 +218,13 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and both ECO rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33, r38 |
 | antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34, r38 |
 | slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34, r38 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.147 ns at ss, clock slew 118 ps at tt: pass (r40: 0.211 ns, 118 ps; r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r42 |
-| clock tree skew (clock report, sign-off's extraction) | 0.40 ns at ss, 0.20 at ff | top 0.397 and 0.142 ns: pass (r40 0.539 and 0.224); partition 0.610 and 0.220 ns: open | r42 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.147 ns at ss, clock slew 115 ps at tt: pass (r42: 0.147 ns, 118 ps; r40: 0.211 ns, 118 ps; r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r44 |
+| clock tree skew (clock report, sign-off's extraction) | 0.40 ns at ss, 0.20 at ff | top 0.420 ns at ss: open, 0.160 at ff: pass (r42 0.397 and 0.142, r40 0.539 and 0.224); partition 0.610 and 0.220 ns: open | r44 |
+| clock-path slew at every clock pin (clock report, sign-off's extraction, both modes) | top 0.24 ns at ss and ff (its SDC's clock-path limit); partition 1.5 ns (its SDC sets no clock-path limit) | top worst 1.010 ns at ss (362 pins over) and 0.472 ns at ff (90 over), at `clkbuf_leaf_7_core_clk/A`: open; partition worst 0.788 and 0.329 ns: pass | r44 |
 | partition port budgets, all four instances | one budget per port | none over in either mode at either corner (r42 and r40); func at ss worst `u_stripe0/scan_out[0]` 5.429 ns against 6.0 in r40 (r38 5.510; r33: 12 of 708 over, worst 7.038 ns) | r38, r40, r42 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r42 |
-| power | estimate | top 129.1 mW, an estimate since the SRAMs have a typical view only (r40: 129.2; r38: 129.0; r33: 129.4); each partition 18.75 mW | r33, r42 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r44 |
+| power | estimate | top 129.1 mW, an estimate since the SRAMs have a typical view only (r40: 129.2; r38: 129.0; r33: 129.4); each partition 18.75 mW | r33, r44 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -392,7 +413,7 @@ r33, r35, r38 and r40), the partition port budgets of all four instances in
 both modes at both corners (runs r38 and r40), each partition's arrival
 against the top's registers and each SRAM's `clk1` against its capture
 registers in the clock report (run r40), the top's clock-tree skew in the
-clock report at both corners (run r42), scan shift on the final netlists.
+clock report at ff (run r44), scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 the project's clock report at the partition (skew 0.610 ns at ss and 0.220
@@ -400,9 +421,12 @@ at ff on sign-off's extraction, set by its rate loop's later slot clock,
 which its setup needs at +0.0005 ns, and its early history rows; one
 partition ECO round with the top's clock balance took it to 0.438 ns at ss
 and 0.166 at ff by the round's extraction in trial exp46, not in the flow,
-since the top must then be built again on the new partition); the die-area goal and the top's start density, which the row of
-SRAMs sets. The top's skew at ss passes with 0.003 ns to spare, so a
-layout change elsewhere in the top can fail it again.
+since the top must then be built again on the new partition); the
+clock report at the top (run r44), whose clock pins reach 1.010 ns at ss
+and 0.472 ns at ff against the 0.24 ns clock-path limit on the tree
+builder's long trunk and cluster nets, and whose `core_clk` skew is 0.420
+ns at ss against 0.40; the die-area goal and the top's start density,
+which the row of SRAMs sets.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
 fixed figure tighter than the shift budget's share of the core period
 (about 7.5 ns); its earlier text called it that share. Run r41, `make
@@ -433,7 +457,7 @@ ImageMagick's `convert` for the partition's picture.
 | `make check-budgets`, `make check-budgets-selftest` | every partition port of every instance against its budget |
 | `make scan-shift`, `make scan-shift-selftest` | a pattern through every scan chain of the placed netlists (final ones from `make signoff`), and its self-test |
 | `make flat-timing`, `make flat-timing-selftest` | both levels' final netlists and parasitics timed flat at both corners and modes |
-| `make clock-report`, `make utilization` | clock insertion, skew and slew at every corner and mode on sign-off's extraction of that corner, which `make signoff` writes first (each partition's arrival from `make flat-timing`, which runs first), and utilization at the start and at the end, each with a self-test |
+| `make clock-report`, `make utilization` | clock insertion, skew and slew (against the SDC's clock-path limit where it sets one) at every corner and mode on sign-off's extraction of that corner, which `make signoff` writes first (each partition's arrival from `make flat-timing`, which runs first), and utilization at the start and at the end, each with a self-test |
 | `make signoff` | every level to GDS, the sign-off command at each and all the scripts above on the final layouts |
 | `make trig_top-finish`, `make pixel_stripe-views` | the top to GDS, and the partition to GDS with its views, one corner a session |
 | `make trig_top-sources`, `make trig_top-layout-image` | the IR-drop feed points and the layout picture, from the top's final layout |
