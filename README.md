@@ -166,8 +166,8 @@ neither the flow nor sign-off saw it. Run r44 (`make signoff` on commit
 the flow's own moves and swaps of clock pins to 0.22 ns at ss, gives each
 slow tree net a larger driver where one exists and puts a `clkbuf_16` at
 each clock pin. Its top's clock pins reach 1.010 ns at ss (362 pins over
-0.24) and 0.472 ns at ff (90 pins), all on the tree builder's trunks and
-cluster nets, which a `clkbuf_16` drives across up to 2.2 mm. Three
+0.24) and 0.472 ns at ff (90 pins), the worst on the tree builder's trunks
+and cluster nets, which a `clkbuf_16` drives across up to 2.2 mm. Three
 attempts missed the limit (see `signoff/pending`), and its `core_clk` skew
 at ss rose to 0.420 ns against 0.40 (run r42 0.397). Sign-off of the top
 is `SIGNOFF OPEN` on the die-area goal (29 passed with the record of this
