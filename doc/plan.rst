@@ -482,7 +482,10 @@ Clock, power and scan
   hold repair. Each of the top's rounds first balances ``core_clk`` on its
   own extraction: each tree buffer and clock gate may take the next smaller
   or larger master of its family where that lowers the skew over the
-  registers and SRAM clock pins at both corners within the slew limits, and
+  registers and SRAM clock pins at both corners within the slew limits
+  (register clock pins 0.175 ns and SRAM clock pins 0.22 ns at ss; the
+  inputs of tree buffers and clock gates and the antenna diodes on tree nets
+  up to the tree's worst pin before the swaps, which the trunks set), and
   cells with a partition pin below or beside them keep theirs
   (``flow/trig_top/clock_eco.tcl``). Before that, and once after the tree
   is built, every tree net of either clock with a pin above 0.22 ns at ss

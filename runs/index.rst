@@ -390,5 +390,14 @@ an estimate.
      - 0
      - as r42
      - as r27
+   * - r45
+     - top: trial exp49, four versions of the first ECO round's clock step on r44's routed top (r44's and r42's swap rules, a smaller least cost fall, early siblings together) and a probe; run r45, make signoff with tree-buffer, gate and diode pins allowed up to the tree's worst pin in the swaps
+     - exp49: clock step only, 0.421 ns at ss in every version; r45: 0.363 ns at ss and 0.147 at ff after the first ECO round's swaps, 0.462 at ss after its routing, 0.347 after the second round's first pass, by the rounds' extractions; final layout not finished when recorded
+     - not read
+     - not read
+     - not read
+     - as r44 (5_route byte for byte)
+     - not read
+     - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

@@ -174,6 +174,24 @@ is `SIGNOFF OPEN` on the die-area goal (29 passed with the record of this
 run), setup +1.921 ns at ss, hold +0.138 ns at ff; the partition is
 `SIGNOFF PASS`, rebuilt unchanged in figures.
 
+**The top's skew at ss: the ECO clock balance gave up a swap for a slew
+that the tree misses anyway.** On run r44's routed top the balance stops at
+0.421 ns by the first round's extraction whatever its least cost fall,
+passes or group moves, and with run r42's swap limit too (trial exp49,
+`runs/r45_top_skew_balance.rst`): the one swap that still lowers the cost,
+`clkbuf_3_1_0_core_clk_regs` to `clkbuf_8`, would take a tree buffer's input
+to 0.358 ns against the swaps' 0.22, while the tree builder's trunks stand at
+1.005 ns. The swaps now let the inputs of tree buffers and clock gates, and
+antenna diodes on tree nets, rise up to the tree's worst pin before the
+swaps, so that pin stays the worst; register clock pins keep 0.175 ns and
+SRAM clock pins 0.22. Run r45 (`make signoff` on this flow, the top rebuilt
+from its synthesis to a routed top identical to r44's) reached 0.363 ns at
+ss and 0.147 at ff after its first ECO round's swaps, by the round's
+extraction; that round's hold repair and routing moved it to 0.462 ns at
+ss, and the second round's first pass took it to 0.347. Its final layout, sign-off and clock report had not finished
+when this was written, so every figure of the top in this README is still
+run r44's, and the top's skew stays open in `signoff/pending`.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
