@@ -487,10 +487,13 @@ Clock, power and scan
   inputs of tree buffers and clock gates and the antenna diodes on tree nets
   up to the tree's worst pin before the swaps, which the trunks set), and
   cells with a partition pin below or beside them keep theirs
-  (``flow/trig_top/clock_eco.tcl``). Before that, and once after the tree
-  is built, every tree net of either clock with a pin above 0.22 ns at ss
-  gets the next larger master of its driver while that lowers the net's
-  worst pin. The tree builder's trunk and cluster nets, which a
+  (``flow/trig_top/clock_eco.tcl``). Once after the tree is built, every
+  tree net of either clock with a pin above 0.22 ns at ss gets the next
+  larger master of its driver while that lowers the net's worst pin; the
+  same step runs before each round's balance, where a driver keeps its
+  larger master only if its net then meets 0.22 ns, so that it does not
+  move the arrivals that the previous round balanced for a pin that still
+  misses the limit. The tree builder's trunk and cluster nets, which a
   ``clkbuf_16`` drives across up to 2.2 mm, have no larger master and stay
   above the 0.24 ns clock-path limit. Each round extracts the wires in a
   session of its own and routes again only the nets it changed.

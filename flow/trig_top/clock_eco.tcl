@@ -30,7 +30,8 @@
 #
 # Before the swaps, every net of both clocks' trees with a pin above the
 # tree slew limit gets a larger driver (::clock_taps::mend_tree_slew), on the
-# same extracted parasitics.
+# same extracted parasitics, and keeps it only where the net then meets the
+# limit (TREE SLEW below).
 #
 # Sinks are counted as the clock report counts them: register clock pins and
 # the SRAMs' clock pins at their active edge. A cell with a partition's clock
@@ -355,8 +356,37 @@ proc ::clock_eco::extremes {} {
   }
 }
 
+# TREE SLEW
+# The tree stage's step (::clock_taps::mend_tree_slew), after which a driver
+# made larger goes back to its own master where its net still has a pin
+# above the limit: that larger driver would move the arrivals that the
+# previous round balanced for no pin that meets the limit.
+proc ::clock_eco::mend_tree_slew {roots} {
+  set own {}
+  foreach root $roots {
+    foreach net [::clock_taps::tree_nets $root] {
+      set driver [::clock_taps::driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      dict set own [$inst getName] [list $inst $net [[$inst getMaster] getName]]
+    }
+  }
+  ::clock_taps::mend_tree_slew $roots
+  dict for {name entry} $own {
+    lassign $entry inst net master
+    set larger [[$inst getMaster] getName]
+    if {$larger eq $master} continue
+    set worst [::clock_taps::worst_slew $net]
+    if {$worst <= $::clock_taps::tree_slew_limit} continue
+    ::clock_taps::resize $inst $master
+    ::clock_taps::update
+    puts [format "Tree slew: %s back to %s, worst pin of %s %.3f ns with %s, above %.3f" \
+      $name $master [$net getName] $worst $larger $::clock_taps::tree_slew_limit]
+  }
+}
+
 set_propagated_clock [all_clocks]
 set ::clock_taps::parasitics extracted
 set clock_block [ord::get_db_block]
-::clock_taps::mend_tree_slew [list [$clock_block findNet core_clk] [$clock_block findNet port_clk]]
+::clock_eco::mend_tree_slew [list [$clock_block findNet core_clk] [$clock_block findNet port_clk]]
 ::clock_eco::balance
