@@ -392,12 +392,30 @@ an estimate.
      - as r27
    * - r45
      - top: trial exp49, four versions of the first ECO round's clock step on r44's routed top (r44's and r42's swap rules, a smaller least cost fall, early siblings together) and a probe; run r45, make signoff with tree-buffer, gate and diode pins allowed up to the tree's worst pin in the swaps
-     - exp49: clock step only, 0.421 ns at ss in every version; r45: 0.363 ns at ss and 0.147 at ff after the first ECO round's swaps, 0.462 at ss after its routing, 0.347 after the second round's first pass, by the rounds' extractions; final layout not finished when recorded
+     - exp49: clock step only, 0.421 ns at ss in every version; r45: 0.363 ns at ss and 0.147 at ff after the first ECO round's swaps, 0.462 at ss after the second round's tree-slew step, 0.347 after the second round's first pass, by the rounds' extractions; stopped in the second ECO round when its session ended
      - not read
      - not read
      - not read
      - as r44 (5_route byte for byte)
      - not read
+   * - r46
+     - top: the steps of make signoff after its views step on 9445c75 from r45's routed top (r45 stopped in its second ECO round); probes P1 to P3 on its first round's database
+     - 6_final and full sign-off: partition SIGNOFF PASS; top SIGNOFF OPEN, 30 passed, goals open; clock report at the top: core_clk skew 0.340 ns at ss and 0.142 at ff, pass; slew 1.010 and 0.472 ns, fail as r44
+     - partition +0.0005, top +1.900, flat +0.075
+     - 0
+     - partition +0.150, top +0.140 (ff)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - as r27
+   * - r47
+     - top: as r46 on 9d8c1c3, where the ECO rounds' tree-slew step puts back a larger driver whose net still misses 0.22 ns
+     - 6_final and full sign-off: partition SIGNOFF PASS; top SIGNOFF OPEN, 29 passed (lock not applicable in the clone), goals open; clock report at the top: core_clk skew 0.339 ns at ss and 0.142 at ff, pass; slew 1.010 and 0.472 ns, fail as r44
+     - partition +0.0005, top +1.894, flat +0.075
+     - 0
+     - partition +0.150, top +0.140 (ff)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - as r27
      - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

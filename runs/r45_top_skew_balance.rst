@@ -128,9 +128,10 @@ by the round's extraction:
    before            ss 5.316 to 5.778 ns (0.462)   ff 1.967 to 2.135 (0.168)
    after pass 1      ss 5.421 to 5.767    (0.347)   ff 1.995 to 2.135 (0.140)    8 swaps
 
-The first round's hold repair and routing moved the skew at ss from 0.363
-to 0.462 ns (run r42: +0.020), and the second round's swaps took it back.
-These are the last figures read before this record was written; the rest
-of the second round, the top's finish, its sign-off and the clock report on
-the final layout had not finished, so no figure of r45's final layout is
-recorded here.
+The move from 0.363 to 0.462 ns at ss between the rounds comes from the
+second round's tree-slew step, which made five drivers larger again before
+the round's first measurement, not from the first round's hold repair and
+routing, which moved it by +0.008 ns (probe P1 in
+``runs/r46_tree_slew_in_eco_rounds.rst``). Run r45 stopped in its second
+ECO round when its session ended, so no figure of r45's final layout
+exists; run r46 ran its steps again from its routed top.

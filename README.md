@@ -10,7 +10,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r44: the partitions in grey, the
+The picture shows the routed top of run r47: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
@@ -174,23 +174,22 @@ is `SIGNOFF OPEN` on the die-area goal (29 passed with the record of this
 run), setup +1.921 ns at ss, hold +0.138 ns at ff; the partition is
 `SIGNOFF PASS`, rebuilt unchanged in figures.
 
-**The top's skew at ss: the ECO clock balance gave up a swap for a slew
-that the tree misses anyway.** On run r44's routed top the balance stops at
-0.421 ns by the first round's extraction whatever its least cost fall,
-passes or group moves, and with run r42's swap limit too (trial exp49,
-`runs/r45_top_skew_balance.rst`): the one swap that still lowers the cost,
-`clkbuf_3_1_0_core_clk_regs` to `clkbuf_8`, would take a tree buffer's input
-to 0.358 ns against the swaps' 0.22, while the tree builder's trunks stand at
-1.005 ns. The swaps now let the inputs of tree buffers and clock gates, and
-antenna diodes on tree nets, rise up to the tree's worst pin before the
-swaps, so that pin stays the worst; register clock pins keep 0.175 ns and
-SRAM clock pins 0.22. Run r45 (`make signoff` on this flow, the top rebuilt
-from its synthesis to a routed top identical to r44's) reached 0.363 ns at
-ss and 0.147 at ff after its first ECO round's swaps, by the round's
-extraction; that round's hold repair and routing moved it to 0.462 ns at
-ss, and the second round's first pass took it to 0.347. Its final layout, sign-off and clock report had not finished
-when this was written, so every figure of the top in this README is still
-run r44's, and the top's skew stays open in `signoff/pending`.
+**The top's `core_clk` skew passes the clock report again: 0.339 ns at ss
+and 0.142 at ff against 0.40 and 0.20 (run r47).** The ECO rounds' clock
+balance (`flow/trig_top/clock_eco.tcl`) lets the inputs of tree buffers and
+clock gates, and antenna diodes on tree nets, rise in a swap up to the
+tree's worst pin before the swaps, so that pin stays the worst; register
+clock pins keep 0.175 ns and SRAM clock pins 0.22. The tree-slew step
+before each round's balance keeps a larger driver only where its net then
+meets 0.22 ns, so it no longer undoes the previous round's balance for a
+slew that still misses the limit. Run r47 (the steps of `make signoff`
+after its views step, on commit `9d8c1c3`, from the routed top of runs r44
+and r45, `runs/r46_tree_slew_in_eco_rounds.rst`): the worst clock pin
+stands where it stood in run r44, 1.010 ns at ss and 0.472 at ff (385 and
+90 pins over 0.24 ns, r44 362 and 90); sign-off of the top is
+`SIGNOFF OPEN` on the die-area goal alone, setup +1.894 ns at ss, hold
++0.140 ns at ff; the partition is `SIGNOFF PASS`. Run r46, the same steps
+on the commit before, gave 0.340 and 0.142 ns.
 
 ## Targets and results
 
@@ -215,15 +214,17 @@ top from run r40 (its clock pins aimed by the clock report's rules,
 top from run r42 (its clock balanced in the ECO rounds,
 `runs/r42_clock_eco.rst`), whose partition is r35's, and for the top from
 run r44 (`make signoff` on commit `c339bba` from an empty build folder,
-`runs/r44_clock_path_slew.rst`), whose partition has r35's figures; the columns name
+`runs/r44_clock_path_slew.rst`), whose partition has r35's figures, and for
+the top from run r47 (the steps of `make signoff` after its views step on
+commit `9d8c1c3`, `runs/r46_tree_slew_in_eco_rounds.rst`); the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.921 ns, met (r42 +1.907, r40 +2.007, r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r44 |
-| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.138 ns at ff, +0.228 ns at tt (r42: +0.142, +0.238; r40: +0.142, +0.192; r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r44 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.075 ns setup, +0.481 ns hold; func at ff +5.027 ns, +0.138 ns; shift +6.559 ns at ss and +11.387 ns at ff: pass (r42 func at ss +0.073; r40 +0.073; r38 +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r44 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.894 ns, met (r44 +1.921, r42 +1.907, r40 +2.007, r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r47 |
+| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.140 ns at ff, +0.216 ns at tt (r44: +0.138, +0.228; r42: +0.142, +0.238; r40: +0.142, +0.192; r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r47 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.075 ns setup, +0.489 ns hold; func at ff +5.012 ns, +0.140 ns; shift +6.559 ns at ss and +11.387 ns at ff: pass (r44 func at ss +0.075; r42 +0.073; r40 +0.073; r38 +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r47 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -236,13 +237,13 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and both ECO rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33, r38 |
 | antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34, r38 |
 | slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34, r38 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.147 ns at ss, clock slew 115 ps at tt: pass (r42: 0.147 ns, 118 ps; r40: 0.211 ns, 118 ps; r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r44 |
-| clock tree skew (clock report, sign-off's extraction) | 0.40 ns at ss, 0.20 at ff | top 0.420 ns at ss: open, 0.160 at ff: pass (r42 0.397 and 0.142, r40 0.539 and 0.224); partition 0.610 and 0.220 ns: open | r44 |
-| clock-path slew at every clock pin (clock report, sign-off's extraction, both modes) | top 0.24 ns at ss and ff (its SDC's clock-path limit); partition 1.5 ns (its SDC sets no clock-path limit) | top worst 1.010 ns at ss (362 pins over) and 0.472 ns at ff (90 over), at `clkbuf_leaf_7_core_clk/A`: open; partition worst 0.788 and 0.329 ns: pass | r44 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.153 ns at ss, clock slew 115 ps at tt: pass (r44: 0.147 ns, 115 ps; r42: 0.147 ns, 118 ps; r40: 0.211 ns, 118 ps; r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r47 |
+| clock tree skew (clock report, sign-off's extraction) | 0.40 ns at ss, 0.20 at ff | top 0.339 ns at ss and 0.142 at ff: pass (r46 0.340 and 0.142, r44 0.420 and 0.160, r42 0.397 and 0.142, r40 0.539 and 0.224); partition 0.610 and 0.220 ns: open | r47 |
+| clock-path slew at every clock pin (clock report, sign-off's extraction, both modes) | top 0.24 ns at ss and ff (its SDC's clock-path limit); partition 1.5 ns (its SDC sets no clock-path limit) | top worst 1.010 ns at ss (385 pins over) and 0.472 ns at ff (90 over), at `clkbuf_leaf_7_core_clk/A`: open (r44: the same worst pins, 362 and 90 over); partition worst 0.788 and 0.329 ns: pass | r47 |
 | partition port budgets, all four instances | one budget per port | none over in either mode at either corner (r42 and r40); func at ss worst `u_stripe0/scan_out[0]` 5.429 ns against 6.0 in r40 (r38 5.510; r33: 12 of 708 over, worst 7.038 ns) | r38, r40, r42 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r44 |
-| power | estimate | top 129.1 mW, an estimate since the SRAMs have a typical view only (r40: 129.2; r38: 129.0; r33: 129.4); each partition 18.75 mW | r33, r44 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r47 |
+| power | estimate | top 129.0 mW, an estimate since the SRAMs have a typical view only (r44: 129.1; r40: 129.2; r38: 129.0; r33: 129.4); each partition 18.75 mW | r33, r47 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -431,7 +432,7 @@ r33, r35, r38 and r40), the partition port budgets of all four instances in
 both modes at both corners (runs r38 and r40), each partition's arrival
 against the top's registers and each SRAM's `clk1` against its capture
 registers in the clock report (run r40), the top's clock-tree skew in the
-clock report at ff (run r44), scan shift on the final netlists.
+clock report at ss and ff (run r47), scan shift on the final netlists.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 the project's clock report at the partition (skew 0.610 ns at ss and 0.220
@@ -440,10 +441,9 @@ which its setup needs at +0.0005 ns, and its early history rows; one
 partition ECO round with the top's clock balance took it to 0.438 ns at ss
 and 0.166 at ff by the round's extraction in trial exp46, not in the flow,
 since the top must then be built again on the new partition); the
-clock report at the top (run r44), whose clock pins reach 1.010 ns at ss
+clock report at the top (run r47), whose clock pins reach 1.010 ns at ss
 and 0.472 ns at ff against the 0.24 ns clock-path limit on the tree
-builder's long trunk and cluster nets, and whose `core_clk` skew is 0.420
-ns at ss against 0.40; the die-area goal and the top's start density,
+builder's long trunk and cluster nets; the die-area goal and the top's start density,
 which the row of SRAMs sets.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
 fixed figure tighter than the shift budget's share of the core period
