@@ -29,8 +29,10 @@ command builds the bench with Verilator and runs them all.
      - all eight classes at edges, stripe boundaries and ties; class
        priority and lowest position; rows 0 to 7 and 8 to 15
    * - ``test=window``
-     - hits one window apart, ``ts_sync`` at random times, readouts ending in
-       each slot followed by hits in all columns
+     - hits one window apart at windows of 8 and 13 periods and at a
+       setting of 3, which the core raises to 8 (a hit that expires one
+       period late or early changes the trigger), ``ts_sync`` at random
+       times, readouts ending in each slot followed by hits in all columns
    * - ``test=readout``
      - triggers soon after reset and after restarts (``n`` and marked
        words), a trigger in column 0, one trigger per recording

@@ -1024,17 +1024,26 @@ module trig_tb;
     ready_percent = 70;
     configure(16'h0003, 8);
 
-    // expiry exactly one window after a hit
+    // expiry exactly one window after a hit, at the lowest window, one
+    // above it, and a setting of 3 that the specification raises to 8; for
+    // that setting the late-expiry and inside-the-window cases alone, which
+    // fail on a window one period long or short
     /*verilator unroll_disable*/
-    for (int w = 8; w <= 13; w += 5) begin
+    for (int round = 0; round < 3; round++) begin
+      int setting = (round == 0) ? 8 : (round == 1) ? 13 : 3;
+      int w = window_of(16'(setting));
+      if (round == 2 && w != 8)
+        fail($sformatf("bench: window setting %0d gives %0d periods, meant 8", setting, w));
       /*verilator unroll_disable*/
       for (int variant = 0; variant < 4; variant++) begin
         int     fired_before;
         int     done_before;
         longint start;
+        if (round == 2 && variant % 2 == 1)
+          continue;
         wait_recording();
         if (model.window_periods != w) begin
-          quiet_write(REG_WINDOW, 16'(w));
+          quiet_write(REG_WINDOW, 16'(setting));
           track_case(1, 15, 11, 0, 1, pixel(15, 11), "window change");
           wait_recording();
         end
