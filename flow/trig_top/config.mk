@@ -50,6 +50,8 @@ export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
+# Partition outputs that get a buffer at their pin (pin_buffers.py).
+export TOP_PIN_BUFFERS = $(TOP_BUILD)/pin_buffers.txt
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place_pre.tcl
 # The long-wire buffers of detail_place_pre.tcl on nets that run down the
 # SRAM columns, which have no rows, stood beyond the legalizer's default
