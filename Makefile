@@ -16,6 +16,7 @@ include $(ROOT)/scripts/budgets.mk
 -include $(ROOT)/scripts/scan.mk
 include $(ROOT)/scripts/clock.mk
 -include $(ROOT)/scripts/flat.mk
+include $(ROOT)/scripts/antenna.mk
 
 # FUNCTION
 .PHONY: bench fourstate fourstate-selftest
@@ -63,6 +64,8 @@ signoff:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) utilization || status=1; \
+	$(MAKE) antenna-cross || status=1; \
+	$(MAKE) antenna-cross-selftest || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK IN CI
