@@ -17,7 +17,7 @@ antenna-cross:
 	mkdir -p $(ANTENNA_OUT)
 	$(ANTENNA_CROSS) > $(ANTENNA_OUT)/cross.log 2>&1; result=$$?; \
 	grep -E '^(OVER|near|antenna_cross:)' $(ANTENNA_OUT)/cross.log; \
-	grep -q '^antenna_cross: .* 0 over the limit' $(ANTENNA_OUT)/cross.log && [ $$result -eq 0 ] || \
+	grep -q '^antenna_cross: .* 0 islands over the limit' $(ANTENNA_OUT)/cross.log && [ $$result -eq 0 ] || \
 	  { tail -5 $(ANTENNA_OUT)/cross.log; echo "antenna-cross: failed (exit $$result)"; exit 1; }
 
 # The self-test takes the buffer at u_stripe0's scan_out[3] out in memory,

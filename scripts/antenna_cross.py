@@ -7,30 +7,44 @@ The top's check_antennas reads the partition's abstract only: it counts the
 top's metal and the gate area that the abstract's LEF gives a pin, not the
 partition's wire behind that pin nor its gates. The merged layout holds both
 sides together. For each top net that reaches a partition pin, this script
-adds, layer by layer, the side area (both long sides times thickness) of
-every wire segment of the top's net and of the partition's net behind each pin that
-it reaches, the gate area of every input on both sides, and the diffusion
-area of every driver and diode on both sides, and holds the ratio to the
-technology LEF's ANTENNADIFFSIDEAREARATIO at that diffusion area.
+puts the top's wire and the partition's wire behind each pin it reaches
+(moved to the top's coordinates by the partition instance's placement) into
+one set of shapes, with every instance pin on both sides, and then, for each
+metal from met1 to met5 in turn, takes the islands that the shapes up to
+that metal form (wires on that metal and below, and vias whose upper layer
+is that metal or below): the state of the net when that metal is etched.
+For every island with metal of that layer it holds the side area of that
+layer's wire over the gate area of the pins that the island reaches to the
+technology LEF's ANTENNADIFFSIDEAREARATIO at the diffusion area of the
+drivers and diodes that the island reaches. So a driver or a diode counts
+only from the metal that joins it, and the partition's wire joins the top's
+only from the layer of the partition pin.
 
 What it does not model, plainly:
-- It sums whole nets, not the islands that each layer's etch leaves: a
-  layer's metal is taken as joined to every gate of the net, which can only
-  raise a ratio, except that every gate's area also counts, which can lower
-  it where a net's islands reach different gates.
-- A driver's or a diode's diffusion counts on every layer, while the rule
-  counts it only from the metal that joins it; a net whose driver only a
-  higher metal joins can pass here and still break the rule.
-- Vias and li1 are not checked; metals met1 to met5 are.
+- A wire's side area is its two long sides: centre-line length times
+  twice the thickness. Wire ends, via enclosures and the router's patch
+  rectangles are left out; a non-default wire width is taken as the
+  layer's default width when shapes are joined.
+- Shapes are joined where their rectangles touch or overlap (a wire is its
+  centre line widened by half the layer's width at both sides and ends); a
+  via joins the wires and pins that hold its centre, on its lower and
+  upper layers, and the vias stacked on the same point that share a layer
+  with it.
+- Vias' own cut areas and li1 wire are not held to a ratio; metals met1 to
+  met5 are.
 So a pass is not the kit's rule check. It exists to show the partitions'
 share, which no other check in the flow sees.
 
 --unbuffer INSTANCE takes a buffer out in memory before the check (its
-input net joins its output net), for the self-test: without the buffer at
-a far partition output, the check must fail.
+input and output pins are joined into one pin with no gate and no
+diffusion, so its two nets become one), for the self-test: without the
+buffer at a far partition output, the check must fail.
 
-Prints one line per net over 80% of its limit and a summary; exits 1 when a
-net is over its limit or anything cannot be read.
+With every layer in, each net's shapes must form one island; a net that
+does not stops the check, since then its wire or a pin was not read right.
+
+Prints one line per island over 80% of its limit and a summary; exits 1
+when an island is over its limit or anything cannot be read.
 """
 import re
 import sys
@@ -38,6 +52,7 @@ import sys
 import odb
 
 METALS = ["met1", "met2", "met3", "met4", "met5"]
+ORDER = {"li1": 0, "met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
 
 
 def read_tech(path):
@@ -72,16 +87,44 @@ def limit(pwl, diff):
     return y0 + (y1 - y0) * (diff - x0) / (x1 - x0)
 
 
-def side_areas(net, rules, dbu):
-    """Side area per metal of a net's routed wire, in um2.
+def order_of(layer):
+    order = ORDER.get(layer.getName())
+    if order is None:
+        raise SystemExit(f"layer {layer.getName()} is not one of li1 and met1 to met5")
+    return order
 
-    Each path segment counts its two long sides (2 x length x thickness);
-    a segment's ends and the router's patch rectangles, which OpenROAD's
-    Python interface does not give, are left out."""
-    areas = dict.fromkeys(METALS, 0.0)
+
+class Shapes:
+    """The shapes of one group of nets, in the top's coordinates.
+
+    wires: (order, rect, side area um2); vias: (lower order, upper order, x, y);
+    pins: (rects as (order, rect), gate um2, diffusion um2, label)."""
+
+    def __init__(self):
+        self.wires = []
+        self.vias = []
+        self.pins = []
+
+
+def moved(transform, x, y):
+    if transform is None:
+        return x, y
+    point = odb.Point(x, y)
+    transform.apply(point)
+    return point.x(), point.y()
+
+
+def moved_rect(transform, x0, y0, x1, y1):
+    ax, ay = moved(transform, x0, y0)
+    bx, by = moved(transform, x1, y1)
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
+
+
+def add_wire(shapes, net, rules, dbu, transform):
+    """Decode a net's routed wire into wire segments and vias."""
     wire = net.getWire()
     if wire is None:
-        return areas
+        return
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -89,20 +132,49 @@ def side_areas(net, rules, dbu):
     while True:
         op = decoder.next()
         if op == odb.dbWireDecoder.END_DECODE:
-            return areas
+            return
         if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
                   odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
             layer = decoder.getLayer()
             prev = None
         elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             point = decoder.getPoint()
-            x, y = point[0], point[1]
-            if prev is not None and layer is not None and layer.getName() in areas:
-                length = (abs(x - prev[0]) + abs(y - prev[1])) / dbu
-                areas[layer.getName()] += 2.0 * length * rules[layer.getName()]["thickness"]
+            x, y = moved(transform, point[0], point[1])
+            if prev is not None and layer is not None and layer.getName() in ORDER:
+                half = layer.getWidth() // 2
+                rect = (min(x, prev[0]) - half, min(y, prev[1]) - half,
+                        max(x, prev[0]) + half, max(y, prev[1]) + half)
+                side = 0.0
+                if layer.getName() in METALS:
+                    length = (abs(x - prev[0]) + abs(y - prev[1])) / dbu
+                    side = 2.0 * length * rules[layer.getName()]["thickness"]
+                shapes.wires.append((order_of(layer), rect, side))
             prev = (x, y)
         elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            layer = decoder.getLayer()
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if prev is None:
+                raise SystemExit(f"net {net.getName()}: a via with no point before it")
+            low, high = order_of(via.getBottomLayer()), order_of(via.getTopLayer())
+            shapes.vias.append((min(low, high), max(low, high), prev[0], prev[1]))
+            layer = via.getTopLayer()
+        elif op == odb.dbWireDecoder.RECT:
+            pass
+
+
+def iterm_rects(iterm, transform):
+    rects = []
+    itr = odb.dbITermShapeItr()
+    itr.begin(iterm)
+    shape = odb.dbShape()
+    while itr.next(shape):
+        if shape.isVia():
+            continue
+        layer = shape.getTechLayer()
+        if layer is None or layer.getName() not in ORDER:
+            continue
+        rects.append((ORDER[layer.getName()],
+                      moved_rect(transform, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return rects
 
 
 def pin_areas(iterm):
@@ -116,42 +188,91 @@ def pin_areas(iterm):
     return gate, diff
 
 
-def inner_side(block, pin, rules, dbu, cache):
-    """Side areas, gate and diffusion areas of a partition's net behind a pin."""
-    if pin in cache:
-        return cache[pin]
-    bterm = block.findBTerm(pin)
-    if bterm is None:
-        raise SystemExit(f"partition has no pin {pin}")
-    net = bterm.getNet()
-    if net is None:
-        cache[pin] = (dict.fromkeys(METALS, 0.0), 0.0, 0.0)
-        return cache[pin]
-    areas = side_areas(net, rules, dbu)
-    gate = diff = 0.0
-    for iterm in net.getITerms():
-        g, d = pin_areas(iterm)
-        gate += g
-        diff += d
-    cache[pin] = (areas, gate, diff)
-    return cache[pin]
+def touch(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def unbuffer(block, name):
-    inst = block.findInst(name)
-    if inst is None:
-        raise SystemExit(f"--unbuffer: no instance {name}")
-    a = inst.findITerm("A")
-    x = inst.findITerm("X")
-    if a is None or x is None or a.getNet() is None or x.getNet() is None:
-        raise SystemExit(f"--unbuffer: {name} is not a connected buffer")
-    inner, outer = a.getNet(), x.getNet()
-    for iterm in list(inner.getITerms()):
-        if iterm.getInst().getName() != name:
-            iterm.disconnect()
-            iterm.connect(outer)
-    odb.dbInst.destroy(inst)
-    print(f"unbuffered {name}: {inner.getName()} joined to {outer.getName()}")
+def holds(rect, x, y):
+    return rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+
+
+def edges_of(shapes):
+    """Every joint between two shapes, with the lowest metal order at which both exist."""
+    wires, vias, pins = shapes.wires, shapes.vias, shapes.pins
+    nw, nv = len(wires), len(vias)
+    edges = []
+    by_order = {}
+    for k, (order, rect, _) in enumerate(wires):
+        by_order.setdefault(order, []).append((k, rect))
+    for group in by_order.values():
+        for i in range(len(group)):
+            for j in range(i + 1, len(group)):
+                if touch(group[i][1], group[j][1]):
+                    edges.append((wires[group[i][0]][0], group[i][0], group[j][0]))
+    for v, (low, high, x, y) in enumerate(vias):
+        for order in (low, high):
+            for k, rect in by_order.get(order, []):
+                if holds(rect, x, y):
+                    edges.append((max(high, order), nw + v, k))
+    # Stacked vias share a landing pad, which is no wire: they join where
+    # they stand on the same point and share a layer.
+    by_point = {}
+    for v, (low, high, x, y) in enumerate(vias):
+        by_point.setdefault((x, y), []).append(v)
+    for stack in by_point.values():
+        for i in range(len(stack)):
+            for j in range(i + 1, len(stack)):
+                a, b = vias[stack[i]], vias[stack[j]]
+                if {a[0], a[1]} & {b[0], b[1]}:
+                    edges.append((max(a[1], b[1]), nw + stack[i], nw + stack[j]))
+    for p, (rects, _, _, _) in enumerate(pins):
+        node = nw + nv + p
+        for order, prect in rects:
+            for k, rect in by_order.get(order, []):
+                if touch(prect, rect):
+                    edges.append((order, node, k))
+            for v, (low, high, x, y) in enumerate(vias):
+                if order in (low, high) and holds(prect, x, y):
+                    edges.append((high, node, nw + v))
+    return edges
+
+
+def islands(name, shapes, edges, metal):
+    """Union the shapes present when a metal is etched; yield each island's figures."""
+    top = ORDER[metal]
+    wires, vias, pins = shapes.wires, shapes.vias, shapes.pins
+    nw, nv = len(wires), len(vias)
+    parent = list(range(nw + nv + len(pins)))
+
+    def find(k):
+        while parent[k] != k:
+            parent[k] = parent[parent[k]]
+            k = parent[k]
+        return k
+
+    for order, a, b in edges:
+        if order <= top:
+            ra, rb = find(a), find(b)
+            if ra != rb:
+                parent[ra] = rb
+    if metal == METALS[-1]:
+        roots = {find(k) for k in range(len(parent))}
+        if len(roots) != 1:
+            raise SystemExit(f"{name}: with every layer in, its shapes form {len(roots)} islands, "
+                             "not one: the wire or a pin was not read as joined")
+    groups = {}
+    for k, (order, _, side) in enumerate(wires):
+        if order == top:
+            entry = groups.setdefault(find(k), [0.0, 0.0, 0.0, []])
+            entry[0] += side
+    for p, (_, gate, diff, label) in enumerate(pins):
+        root = find(nw + nv + p)
+        if root in groups:
+            groups[root][1] += gate
+            groups[root][2] += diff
+            if label:
+                groups[root][3].append(label)
+    return groups.values()
 
 
 def main():
@@ -174,51 +295,92 @@ def main():
     dbu = top.getDbUnitsPerMicron()
     if part.getDbUnitsPerMicron() != dbu:
         raise SystemExit("the two databases differ in units")
-    if drop:
-        unbuffer(top, drop)
 
-    cache = {}
-    checked = over = 0
-    worst = (0.0, "")
+    # Groups of top nets checked together: one net each, but the two nets of
+    # an unbuffered buffer form one group.
+    joined = {}
+    skip_inst = None
+    if drop:
+        inst = top.findInst(drop)
+        if inst is None:
+            raise SystemExit(f"--unbuffer: no instance {drop}")
+        a, x = inst.findITerm("A"), inst.findITerm("X")
+        if a is None or x is None or a.getNet() is None or x.getNet() is None:
+            raise SystemExit(f"--unbuffer: {drop} is not a connected buffer")
+        joined[a.getNet().getName()] = x.getNet().getName()
+        skip_inst = drop
+        print(f"unbuffered {drop}: {a.getNet().getName()} joined to {x.getNet().getName()}")
+    groups = {}
     for net in top.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
-        blocks = [it for it in net.getITerms() if it.getInst().getMaster().isBlock()
+        groups.setdefault(joined.get(net.getName(), net.getName()), []).append(net)
+
+    checked = over = 0
+    worst = (0.0, "")
+    for name, nets in groups.items():
+        blocks = [it for net in nets for it in net.getITerms()
+                  if it.getInst().getMaster().isBlock()
                   and it.getInst().getMaster().getName() == part.getName()]
         if not blocks:
             continue
-        if net.getWire() is None:
-            raise SystemExit(f"net {net.getName()} has no routed wire")
-        areas = side_areas(net, rules, dbu)
-        gate = diff = 0.0
-        for iterm in net.getITerms():
-            if iterm in blocks:
-                inner, g, d = inner_side(part, iterm.getMTerm().getName(), rules, dbu, cache)
-                for metal in METALS:
-                    areas[metal] += inner[metal]
-            else:
-                g, d = pin_areas(iterm)
-            gate += g
-            diff += d
+        shapes = Shapes()
+        buffer_rects = []
+        for net in nets:
+            if net.getWire() is None:
+                raise SystemExit(f"net {net.getName()} has no routed wire")
+            add_wire(shapes, net, rules, dbu, None)
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                rects = iterm_rects(iterm, None)
+                if inst.getName() == skip_inst:
+                    buffer_rects += rects
+                elif iterm in blocks:
+                    transform = inst.getTransform()
+                    pin = iterm.getMTerm().getName()
+                    bterm = part.findBTerm(pin)
+                    if bterm is None:
+                        raise SystemExit(f"partition has no pin {pin}")
+                    for bpin in bterm.getBPins():
+                        for box in bpin.getBoxes():
+                            layer = box.getTechLayer()
+                            if layer is not None and layer.getName() in ORDER:
+                                rects.append((ORDER[layer.getName()], moved_rect(
+                                    transform, box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                    shapes.pins.append((rects, 0.0, 0.0, f"{inst.getName()}/{pin}"))
+                    inner = bterm.getNet()
+                    if inner is None:
+                        continue
+                    add_wire(shapes, inner, rules, dbu, transform)
+                    for inner_iterm in inner.getITerms():
+                        gate, diff = pin_areas(inner_iterm)
+                        shapes.pins.append((iterm_rects(inner_iterm, transform), gate, diff, ""))
+                else:
+                    gate, diff = pin_areas(iterm)
+                    shapes.pins.append((rects, gate, diff, ""))
+        if buffer_rects:
+            shapes.pins.append((buffer_rects, 0.0, 0.0, f"{skip_inst} (taken out)"))
+        edges = edges_of(shapes)
         checked += 1
-        if gate <= 0:
-            continue
         for metal in METALS:
-            ratio = areas[metal] / gate
-            bound = limit(rules[metal]["pwl"], diff)
-            share = ratio / bound
-            if share > worst[0]:
-                worst = (share, f"{net.getName()} {metal}")
-            if share > 0.8:
-                flag = "OVER" if share > 1.0 else "near"
-                print(f"{flag} {net.getName()} {metal}: ratio {ratio:.0f} against {bound:.0f} "
-                      f"(side {areas[metal]:.1f} um2, gate {gate:.4f}, diffusion {diff:.4f}; "
-                      f"pins {' '.join(it.getInst().getName() + '/' + it.getMTerm().getName() for it in blocks)})")
-            if share > 1.0:
-                over += 1
+            for side, gate, diff, labels in islands(name, shapes, edges, metal):
+                if gate <= 0 or side <= 0:
+                    continue
+                ratio = side / gate
+                bound = limit(rules[metal]["pwl"], diff)
+                share = ratio / bound
+                if share > worst[0]:
+                    worst = (share, f"{name} {metal}")
+                if share > 0.8:
+                    flag = "OVER" if share > 1.0 else "near"
+                    where = " ".join(labels) if labels else "no partition pin in this island"
+                    print(f"{flag} {name} {metal}: ratio {ratio:.0f} against {bound:.0f} "
+                          f"(side {side:.1f} um2, gate {gate:.4f}, diffusion {diff:.4f}; {where})")
+                if share > 1.0:
+                    over += 1
     if checked == 0:
         raise SystemExit("no top net reaches a partition pin")
-    print(f"antenna_cross: {checked} nets across partition pins, {over} over the limit; "
+    print(f"antenna_cross: {checked} nets across partition pins, {over} islands over the limit; "
           f"worst {worst[1]} at {100 * worst[0]:.0f}% of its limit")
     sys.exit(1 if over else 0)
 
