@@ -398,6 +398,7 @@ an estimate.
      - not read
      - as r44 (5_route byte for byte)
      - not read
+     - as r27
    * - r46
      - top: the steps of make signoff after its views step on 9445c75 from r45's routed top (r45 stopped in its second ECO round); probes P1 to P3 on its first round's database
      - 6_final and full sign-off: partition SIGNOFF PASS; top SIGNOFF OPEN, 30 passed, goals open; clock report at the top: core_clk skew 0.340 ns at ss and 0.142 at ff, pass; slew 1.010 and 0.472 ns, fail as r44
@@ -416,6 +417,14 @@ an estimate.
      - 0
      - 0 router violations, 0 antenna nets
      - as r27
+   * - r48
+     - both levels from an empty build folder: partition views, make signoff on 85f3a4d with a buf_8 at each far partition output (session ended in the top's second ECO round), that round by hand from the first round's database, then the supply-tie step of cb6c0b9 by hand, the top's finish, sign-off (with --record) and the scripts; trial exp52 ran the recipe of both ECO rounds and the tie step in a clone
+     - 6_final and full sign-off: partition SIGNOFF PASS, 29 passed; top SIGNOFF OPEN, 29 passed with --record, goals open (the record check had failed on r47's figures before it) (grid and ir had failed on the buffers' untied supply pins before cb6c0b9); antenna-cross 715 nets, 0 islands over; clock report at the top: core_clk skew 0.344 ns at ss and 0.115 at ff, pass; partition arrivals u_stripe0 -0.397 and u_stripe2 -0.363 ns at ss, fail; slew 0.896 and 0.432 ns, fail
+     - partition +0.0005, top +1.271, flat +0.055
+     - 0
+     - partition +0.150, top +0.136 (ff)
+     - 0
+     - 0 router violations, 0 antenna nets
      - as r27
 
 Function runs are recorded in ``doc/verification.rst``.

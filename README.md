@@ -10,7 +10,7 @@ five-pixel track classes, and streams the window to readout after a trigger.
 
 ![Layout of trig_top](doc/trig_top_layout.png)
 
-The picture shows the routed top of run r47: the partitions in grey, the
+The picture shows the routed top of run r48: the partitions in grey, the
 rotated SRAMs in blue and the top's cells in colour by unit, in the band and
 the strip above the row and, for the read ports' registers, in the channels
 between the SRAM pairs. It is made by `make trig_top-layout-image`
@@ -191,6 +191,32 @@ stands where it stood in run r44, 1.010 ns at ss and 0.472 at ff (385 and
 +0.140 ns at ff; the partition is `SIGNOFF PASS`. Run r46, the same steps
 on the commit before, gave 0.340 and 0.142 ns.
 
+**Run r48 rebuilt both levels from an empty build folder, with a buffer at
+each far partition output; the top is `SIGNOFF OPEN` on the die-area goal
+alone, and the clock report fails the partitions' arrivals again.** Its
+record is `runs/r48_partition_pin_buffers.rst`. The partition's
+`scan_out[2]` and `scan_out[3]` are driven from 427 and 503 um inside it,
+and on their top nets the partition's met4 and the top's wire formed one
+island over a single gate outside it: on the merged layout of commit
+`c30d8f6`, `net470` stood at 5196 on met4 against 2778, `net469` at 4411
+and `net466` at 3238. The top's flow now lists every partition output whose
+driver stands 100 um or more from its pin (`flow/trig_top/pin_buffers.py`)
+and puts a dont_touch `buf_8` at each such pin of each instance in global
+placement (eight buffers), and a step after the ECO rounds ties the supply
+pins of dont_touch cells, which every `global_connect` skips
+(`flow/trig_top/supply_ties.tcl`). `make antenna-cross` checks every top
+net that reaches a partition pin with both sides' wire, island by island
+as each metal is etched (`scripts/antenna_cross.py`); on r48's final top,
+715 nets pass, with no island over its limit, and its self-test, which
+takes one of the buffers out in memory, fails that net as it must. The
+top's sign-off: setup +1.271 ns at ss (r47 +1.894), hold +0.136 ns at ff,
+no antenna net, no router violation, DRC, LVS, grid and IR drop pass. The
+clock report passes the top's skew (0.344 ns at ss, 0.115 at ff) and fails
+`u_stripe0` and `u_stripe2`, whose registers stand 0.397 and 0.363 ns
+before the top's at ss against 0.25 (`signoff/pending`); the top's
+clock-path slew is under the known issues below. The partition is
+`SIGNOFF PASS` with r35's figures.
+
 ## Targets and results
 
 Figures come from the release run r21 (commit `8911c8c`, `make signoff` from
@@ -216,15 +242,17 @@ top from run r42 (its clock balanced in the ECO rounds,
 run r44 (`make signoff` on commit `c339bba` from an empty build folder,
 `runs/r44_clock_path_slew.rst`), whose partition has r35's figures, and for
 the top from run r47 (the steps of `make signoff` after its views step on
-commit `9d8c1c3`, `runs/r46_tree_slew_in_eco_rounds.rst`); the columns name
+commit `9d8c1c3`, `runs/r46_tree_slew_in_eco_rounds.rst`), and for both
+levels from run r48 (an empty build folder, commits `85f3a4d` and
+`cb6c0b9`, `runs/r48_partition_pin_buffers.rst`); the columns name
 the run that first gave each figure. Placement and flow-log figures of the top come from
 runs r11 and r16, function figures from the testbench on the RTL of run r11.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.894 ns, met (r44 +1.921, r42 +1.907, r40 +2.007, r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r47 |
-| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.140 ns at ff, +0.216 ns at tt (r44: +0.138, +0.228; r42: +0.142, +0.238; r40: +0.142, +0.192; r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r47 |
-| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.075 ns setup, +0.489 ns hold; func at ff +5.012 ns, +0.140 ns; shift +6.559 ns at ss and +11.387 ns at ff: pass (r44 func at ss +0.075; r42 +0.073; r40 +0.073; r38 +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r47 |
+| core clock, ss 1.60 V 100 C, OCV 5%, 0.4 ns | 13.333 ns | partition +0.0005 ns, met with no margin (r29 -0.122 ns on 48 endpoints, r25 -0.547 on 279); top +1.271 ns, met (r47 +1.894, r44 +1.921, r42 +1.907, r40 +2.007, r38 +1.436, r33 +0.871, r29 +1.026, r27 -1.747, release -0.901) | r33, r48 |
+| hold at ff, 0.05 ns | met | partition +0.150 ns; top +0.136 ns at ff, +0.194 ns at tt (r47: +0.140, +0.216; r44: +0.138, +0.228; r42: +0.142, +0.238; r38: +0.141, +0.218; r33: +0.063, +0.177; r36 -0.029 at ff before the ECO rounds repaired hold) | r33, r48 |
+| flat timing, both levels with their SPEF | clean at ss and ff | func at ss +0.055 ns setup, +0.388 ns hold; func at ff +4.965 ns, +0.136 ns; shift +6.521 ns at ss and +11.363 ns at ff: pass (r47 func at ss +0.075; r42 +0.073; r38 +0.046; r29 -0.079 ns on 44 endpoints inside the partitions) | r48 |
 | port clock, scan shift | 25 MHz, 20 MHz | top shift setup +6.383 ns at ss, hold +0.059 ns; SCAN_RESULT | r17 |
 | throughput | one frame per 8 cycles | 8 | bench workload |
 | trigger latency | at most 11 cycles | 10 | bench workload |
@@ -235,15 +263,15 @@ runs r11 and r16, function figures from the testbench on the RTL of run r11.
 | layers | partitions met1-met4, top signals met1-met4, met5 power | as set, no signal above met4 | floorplan check |
 | global route | no overflow | partition 0; top 0 | r12, r16 |
 | detailed route, DRC | clean | partition 0 router violations, KLayout DRC and LVS clean; top 0 router violations after the first route, the antenna rounds and both ECO rounds, KLayout DRC and LVS clean (r23 212 violations and 4 LVS shorts at the SRAM pin edges, release 294) | r33, r38 |
-| antennas | clean | partition clean; top clean after three rounds and two ECO rounds (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6) | r33, r34, r38 |
+| antennas | clean | partition clean; top clean after three rounds and two ECO rounds by sign-off's check, which reads the partition's abstract (r33 3 nets with one ECO round, r29 1, r27 157 with none, release 6); across the partition pins, both sides' wire island by island (`make antenna-cross`): 715 nets, none over, worst at 95% of its limit | r33, r48 |
 | slew and capacitance | within the cells' limits | partition 0 and 0; top 0 and 0 at every corner after two ECO rounds (r33 1 slew pin with one, r29 21 and 1, r27 269 and 18) | r33, r34, r38 |
-| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.153 ns at ss, clock slew 115 ps at tt: pass (r44: 0.147 ns, 115 ps; r42: 0.147 ns, 118 ps; r40: 0.211 ns, 118 ps; r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps; r29: top clock slew 166 ps on 6 pins) | r33, r47 |
-| clock tree skew (clock report, sign-off's extraction) | 0.40 ns at ss, 0.20 at ff | top 0.339 ns at ss and 0.142 at ff: pass (r46 0.340 and 0.142, r44 0.420 and 0.160, r42 0.397 and 0.142, r40 0.539 and 0.224); partition 0.610 and 0.220 ns: open | r47 |
-| clock-path slew at every clock pin (clock report, sign-off's extraction, both modes) | top 0.24 ns at ss and ff (its SDC's clock-path limit); partition 1.5 ns (its SDC sets no clock-path limit) | top worst 1.010 ns at ss (385 pins over) and 0.472 ns at ff (90 over), at `clkbuf_leaf_7_core_clk/A`: open (r44: the same worst pins, 362 and 90 over); partition worst 0.788 and 0.329 ns: pass | r47 |
-| partition port budgets, all four instances | one budget per port | none over in either mode at either corner (r42 and r40); func at ss worst `u_stripe0/scan_out[0]` 5.429 ns against 6.0 in r40 (r38 5.510; r33: 12 of 708 over, worst 7.038 ns) | r38, r40, r42 |
+| clock skew at the ports | 0.3 ns partition, 0.5 ns top | partition 0.255 ns, clock slew 124 ps at tt; top 0.170 ns at ss, clock slew 122.59 ps at tt: pass (r47: 0.153 ns, 115 ps; r42: 0.147 ns, 118 ps; r38: 0.286 ns, 114 ps; r33: 0.320 ns, 125 ps) | r33, r48 |
+| clock tree skew (clock report, sign-off's extraction) | 0.40 ns at ss, 0.20 at ff | top 0.344 ns at ss and 0.115 at ff: pass (r47 0.339 and 0.142, r44 0.420 and 0.160, r42 0.397 and 0.142, r40 0.539 and 0.224); partition 0.610 and 0.220 ns: open | r48 |
+| clock-path slew at every clock pin (clock report, sign-off's extraction, both modes) | top 0.24 ns at ss and ff (its SDC's clock-path limit); partition 1.5 ns (its SDC sets no clock-path limit) | top worst 0.896 ns at ss (430 pins over) and 0.432 ns at ff (144 over), at `clkbuf_leaf_8_core_clk_regs/A`: a known issue (r47: 1.010 and 0.472 ns, 385 and 90 over); partition worst 0.788 and 0.329 ns: pass | r48 |
+| partition port budgets, all four instances | one budget per port | none over in either mode at either corner (r48, r42 and r40); func at ss worst `u_stripe0/scan_out[0]` 5.551 ns against 6.0 (r40 5.429; r38 5.510; r33: 12 of 708 over, worst 7.038 ns) | r40, r42, r48 |
 | scan | full scan, chains in one domain | 21 chains, each in one domain; each pair channel's capture and read-port registers stitched as one segment of 82 flops | r13, r17 |
-| IR drop | 3% static, 1.5% a level | partition passes; top 0.963% (17.3 mV) | r47 |
-| power | estimate | top 129.0 mW, an estimate since the SRAMs have a typical view only (r44: 129.1; r40: 129.2; r38: 129.0; r33: 129.4); each partition 18.75 mW | r33, r47 |
+| IR drop | 3% static, 1.5% a level | partition passes; top 0.965% (17.4 mV) on VDD, 0.895% on VSS | r48 |
+| power | estimate | top 129.2 mW, an estimate since the SRAMs have a typical view only (r47: 129.0; r44: 129.1; r40: 129.2; r33: 129.4); each partition 18.75 mW | r33, r48 |
 | partition cells | about 15,000 | 17,430 synthesized, about 16% over the estimate | r12 |
 | top cells | about 16,000 | 14,592 synthesized standard cells; 23,892 placed cells by sign-off's count, and 4,004 antenna diodes by the flow's | r17 |
 
@@ -251,6 +279,61 @@ The planned partition size is taken as about 17,400 cells: the locked cell
 counts (30,000 a partition, 32,000 for the top) are a loose ceiling at twice
 the estimates, since synthesis settings alone move a count by about half,
 and the synthesized counts are judged against the estimates here.
+
+## Known issues
+
+These break the kit's rules or the project's own limits while the sign-off
+command does not show them, so they are listed here by the names that they
+have in sign-off's terms, and not in `signoff/pending`.
+
+The top's clock-path slew. The top's SDC limits every clock pin to 0.24 ns
+(`set_max_transition -clock_path`); sign-off's electrical check holds pins
+to the design-wide 1.5 ns only, and `make clock-report` applies 0.24 ns at
+ss and ff and fails it. Figures of run r48 on sign-off's extraction; the
+clock report gave ss and ff, and a one-off STA session on sign-off's
+typical extraction, counting pins as the clock report does, gave tt (the
+report itself does not run at tt):
+
+| name | pins over 0.24 ns | worst |
+|---|---|---|
+| `trig_top:electrical:slew/func/ss_100C_1v60` | 430 | 0.896 ns at `clkbuf_leaf_8_core_clk_regs/A` |
+| `trig_top:electrical:slew/func/tt_025C_1v80` | 264 | 0.593 ns at `clkbuf_leaf_8_core_clk_regs/A` |
+| `trig_top:electrical:slew/func/ff_n40C_1v95` | 144 | 0.432 ns at `clkbuf_leaf_8_core_clk_regs/A` |
+| `trig_top:electrical:slew/shift/ss_100C_1v60` | 430 | 0.896 ns at `clkbuf_leaf_8_core_clk_regs/A` |
+| `trig_top:electrical:slew/shift/tt_025C_1v80` | 264 | 0.593 ns at `clkbuf_leaf_8_core_clk_regs/A` |
+| `trig_top:electrical:slew/shift/ff_n40C_1v95` | 144 | 0.432 ns at `clkbuf_leaf_8_core_clk_regs/A` |
+
+The worst pins are the inputs of the leaf buffers on the tree builder's
+trunk and cluster nets, which a `clkbuf_16`, the largest clock buffer of the
+kit, drives across up to 2.2 mm of the 4.67 mm die. Three attempts missed
+the limit: the flow's own limits at 0.22 ns with the next larger master for
+each slow net and a `clkbuf_16` at each clock pin (run r44; no trunk could
+be upsized), a repeater step that split each slow net toward its slowest
+pin (run r44a's tree, by the placement's estimate: 6 nets left over
+0.22 ns, at up to 0.332, but the registers' arrivals spread from 0.715 to
+2.034 ns; not in the flow), and the tree builder with `CTS_BUF_DISTANCE =
+400` (trial exp48: the same slow nets; not in the flow). The tree needs
+buffers on its trunks and clusters that the builder then balances. The
+registers' own clock pins are within 0.175 ns at ss by the ECO rounds'
+rule, and the sinks' slew at tt passes sign-off's clocks group (122.59 ps
+against 150).
+
+Antennas across partition pins. Sign-off's antenna check and the flow's
+`check_antennas` read the partition's abstract, so the partition's wire
+behind a pin and the top's wire beyond it are never summed. On the merged
+layout of commit `c30d8f6` three top nets from the partition's far
+`scan_out[2]` and `scan_out[3]` broke the met4 ratio. Run r48's layout has a
+buffer at each of those pins, and `make antenna-cross`
+(`scripts/antenna_cross.py`) passes it: 715 nets, no island over its limit,
+the worst at 95%. That check is the project's own model, not the kit's rule
+deck: it leaves out wire ends, via enclosures and the router's patches (it
+gave 5021, 4236 and 3225 where the layout measure gave 5196, 4411 and 3238
+for the three nets without their buffers) and checks metals, not vias. The
+kit's antenna rules were not run on the merged GDS. Every input pin of the
+kit's standard cells has an `ANTENNAGATEAREA` in its LEF but the diode's,
+which has a diffusion area instead, and the top's
+copies of the SRAM and partition LEFs give 0.06 to each input that lacks
+one (`flow/common/antenna_lef.py`).
 
 ## Release 1.0, closed and open
 
@@ -429,10 +512,11 @@ r33 and r34: its sign-off is open on the die-area goal alone; run r35
 rebuilt both from a clean checkout; runs r38 and r40 again with the clock
 pins tapped after the tree), flat timing at both corners in both modes (runs
 r33, r35, r38 and r40), the partition port budgets of all four instances in
-both modes at both corners (runs r38 and r40), each partition's arrival
-against the top's registers and each SRAM's `clk1` against its capture
-registers in the clock report (run r40), the top's clock-tree skew in the
-clock report at ss and ff (run r47), scan shift on the final netlists.
+both modes at both corners (runs r38, r40 and r48), each SRAM's `clk1`
+against its capture registers in the clock report (runs r40 and r48), the
+top's clock-tree skew in the clock report at ss and ff (runs r47 and r48),
+scan shift on the final netlists, and the antenna check across partition
+pins (run r48).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 the project's clock report at the partition (skew 0.610 ns at ss and 0.220
@@ -441,9 +525,9 @@ which its setup needs at +0.0005 ns, and its early history rows; one
 partition ECO round with the top's clock balance took it to 0.438 ns at ss
 and 0.166 at ff by the round's extraction in trial exp46, not in the flow,
 since the top must then be built again on the new partition); the
-clock report at the top (run r47), whose clock pins reach 1.010 ns at ss
-and 0.472 ns at ff against the 0.24 ns clock-path limit on the tree
-builder's long trunk and cluster nets; the die-area goal and the top's start density,
+clock report's partition arrivals at the top (run r48: `u_stripe0` and
+`u_stripe2` 0.397 and 0.363 ns before the top's registers at ss against
+0.25, after passing in runs r40 to r47); the die-area goal and the top's start density,
 which the row of SRAMs sets.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
 fixed figure tighter than the shift budget's share of the core period
@@ -476,6 +560,7 @@ ImageMagick's `convert` for the partition's picture.
 | `make scan-shift`, `make scan-shift-selftest` | a pattern through every scan chain of the placed netlists (final ones from `make signoff`), and its self-test |
 | `make flat-timing`, `make flat-timing-selftest` | both levels' final netlists and parasitics timed flat at both corners and modes |
 | `make clock-report`, `make utilization` | clock insertion, skew and slew (against the SDC's clock-path limit where it sets one) at every corner and mode on sign-off's extraction of that corner, which `make signoff` writes first (each partition's arrival from `make flat-timing`, which runs first), and utilization at the start and at the end, each with a self-test |
+| `make antenna-cross`, `make antenna-cross-selftest` | the top's nets that reach a partition pin, with both sides' wire, island by island as each metal is etched, and its self-test with one partition-output buffer taken out |
 | `make signoff` | every level to GDS, the sign-off command at each and all the scripts above on the final layouts |
 | `make trig_top-finish`, `make pixel_stripe-views` | the top to GDS, and the partition to GDS with its views, one corner a session |
 | `make trig_top-sources`, `make trig_top-layout-image` | the IR-drop feed points and the layout picture, from the top's final layout |
