@@ -418,7 +418,7 @@ an estimate.
      - 0 router violations, 0 antenna nets
      - as r27
    * - r48
-     - both levels from an empty build folder: partition views, make signoff on 85f3a4d with a buf_8 at each far partition output (session ended in the top's second ECO round), that round by hand from the first round's database, then the supply-tie step of cb6c0b9 by hand, the top's finish, sign-off (with --record) and the scripts; trial exp52 ran the recipe of both ECO rounds and the tie step in a clone
+     - both levels from an empty build folder: partition views, make signoff on 85f3a4d with a buf_8 at each far partition output (session ended in the top's second ECO round), that round by hand from the first round's database, then the supply-tie step of cb6c0b9 by hand, the top's finish, sign-off (with --record) and the scripts; trial exp52 ran the recipe of both ECO rounds and the tie step in a clone and gave r48's 6_1_fill.odb byte for byte
      - 6_final and full sign-off: partition SIGNOFF PASS, 29 passed; top SIGNOFF OPEN, 29 passed with --record, goals open (the record check had failed on r47's figures before it) (grid and ir had failed on the buffers' untied supply pins before cb6c0b9); antenna-cross 715 nets, 0 islands over; clock report at the top: core_clk skew 0.344 ns at ss and 0.115 at ff, pass; partition arrivals u_stripe0 -0.397 and u_stripe2 -0.363 ns at ss, fail; slew 0.896 and 0.432 ns, fail
      - partition +0.0005, top +1.271, flat +0.055
      - 0

@@ -25,7 +25,7 @@ What was run
 - Trial exp52, in a clone of ``cb6c0b9`` with a copy of this build folder:
   the recipe of ``6_1_fill.odb`` itself (both ECO rounds and the tie step)
   from r48's ``5_route.odb``, to compare its result with the hand-run
-  rounds. Its outcome is under Trial exp52 below.
+  rounds: the same databases byte for byte (below).
 
 Partition
 ---------
@@ -157,5 +157,16 @@ over. The kit's own antenna rule deck was not run on the merged GDS.
 Trial exp52
 -----------
 
-The committed recipe of ``6_1_fill.odb`` from r48's routed top, in a clone
-of ``cb6c0b9`` at 8 threads; see ``runs/index.rst`` for its outcome.
+The committed recipe of ``6_1_fill.odb`` (``make`` of that file) from r48's
+routed top, in a clone of ``cb6c0b9`` with a copy of r48's build folder, at
+8 threads. Both rounds and the tie step gave r48's databases byte for byte:
+
+.. code-block:: text
+
+   6_1_eco_1.odb   9cef245bba5f284a00bb4857f8b633a2da8930a5   as r48
+   6_1_eco_2.odb   eaffee7fa794295ea6194dc6bf32022177fab49a   as r48
+   6_1_fill.odb    6b69ccd77bed4573b33c7e98e080d0f19a8cf819   as r48
+
+So r48's final layout is the one that ``make`` builds from the committed
+files on r48's routed top. The stages before the ECO rounds were built by
+``make signoff`` itself.
