@@ -313,10 +313,10 @@ pin (run r44a's tree, by the placement's estimate: 6 nets left over
 0.22 ns, at up to 0.332, but the registers' arrivals spread from 0.715 to
 2.034 ns; not in the flow), and the tree builder with `CTS_BUF_DISTANCE =
 400` (trial exp48: the same slow nets; not in the flow). The tree needs
-buffers on its trunks and clusters that the builder then balances. The
-registers' own clock pins are within 0.175 ns at ss by the ECO rounds'
-rule, and the sinks' slew at tt passes sign-off's clocks group (122.59 ps
-against 150).
+buffers on its trunks and clusters that the builder then balances. At tt,
+sign-off's clocks group holds every sink's clock pin to 150 ps and passes
+them (worst 122.59 ps), so the pins over 0.24 ns at tt all lie inside the
+tree.
 
 Antennas across partition pins. Sign-off's antenna check and the flow's
 `check_antennas` read the partition's abstract, so the partition's wire
