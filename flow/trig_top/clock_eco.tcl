@@ -36,7 +36,8 @@
 # Sinks are counted as the clock report counts them: register clock pins and
 # the SRAMs' clock pins at their active edge. A cell with a partition's clock
 # pin below it, or on the net that it drives, is left alone, since those pins
-# are aimed by the model's insertion delay, not by their own arrival.
+# are aimed by the model's insertion delay, not by their own arrival: after
+# the swaps each partition pin is aimed on its own (PARTITION CLOCK PINS).
 source [file join [file dirname [info script]] clock_taps.tcl]
 source /opt/signoff/sdc.tcl
 
@@ -298,10 +299,9 @@ proc ::clock_eco::pass {} {
   return $count
 }
 
-proc ::clock_eco::balance {} {
+proc ::clock_eco::collect_sinks {} {
   variable nodes
   variable below
-  variable passes
   variable all
   set root [[ord::get_db_block] findNet core_clk]
   set nodes {}
@@ -325,6 +325,11 @@ proc ::clock_eco::balance {} {
   }
   puts "Clock balance: [llength $nodes] tree cells, [llength $all] sinks,\
     [llength $other] other clock pins left out ([lrange $other 0 3] ...)"
+}
+
+proc ::clock_eco::balance {} {
+  variable passes
+  variable all
   variable tree_slew_worst
   set tree_slew_worst [tree_worst]
   puts [format "Clock balance: tree's worst pin %.3f ns at ss before the swaps" $tree_slew_worst]
@@ -385,8 +390,234 @@ proc ::clock_eco::mend_tree_slew {roots} {
   }
 }
 
+# PARTITION CLOCK PINS
+# The clock report holds each partition's registers, by their mean arrival in
+# flat timing, within 0.25 ns at ss and 0.125 ns at ff of the mean of the
+# top's registers. Here a partition's registers are taken at its clock pin's
+# arrival plus the insertion delay of its timing model at that corner
+# (max_clock_tree_path of the corner's Liberty), as the tree stage aims them
+# (::clock_taps::block_pins), and the top's registers at the mean of the
+# sinks above less the SRAMs' pins, as flat timing counts them. The swaps
+# above move the top's registers and leave every cell with a partition pin
+# below it alone, so without this step the partition pins stay where the
+# tree stage aimed them while the top's mean moves.
+#
+# After the swaps each partition pin is aimed again. A pin whose driver
+# drives it alone tries that driver's next smaller master when early, or the
+# next larger when late; an early pin whose driver also drives other cells
+# gets a buffer of its own beside the pin (partition_cell), whose masters it
+# then tries in turn. A change stays if it lowers the pin's cost (the larger
+# of its misses at the two corners, each over that corner's limit) plus the
+# balance's cost by gain, and if the pins on the nets into and out of the
+# changed cell keep their slew limits (SLEW LIMITS above). A swap keeps the
+# extracted parasitics; a new
+# buffer's nets have none until the round's routing, and its input is timed
+# with no wire from the old net, so the next round's extraction measures it
+# again.
+namespace eval ::clock_eco {
+  variable partition_limit {slow 0.25 fast 0.125}  ;# ns, the clock report's limits
+  variable partition_cell sky130_fd_sc_hd__clkbuf_16
+  variable partition_buffers 3                    ;# new buffers at one pin in a round
+  variable partition_steps 12                     ;# changes tried at one pin in a round
+}
+
+proc ::clock_eco::partition_terms {} {
+  set root [[ord::get_db_block] findNet core_clk]
+  set terms {}
+  foreach net [::clock_taps::tree_nets $root] {
+    foreach term [::clock_taps::loads_of $net] {
+      set master [[$term getInst] getMaster]
+      if {[$master isBlock] && ![string match sky130_sram_* [$master getName]]} { lappend terms $term }
+    }
+  }
+  if {![llength $terms]} { error "clock_eco: core_clk reaches no partition clock pin" }
+  return $terms
+}
+
+# The model's max_clock_tree_path for a rising clock at each corner, from
+# the Liberty of that corner that the flow loads.
+proc ::clock_eco::insertion {master} {
+  set found {}
+  foreach corner {slow fast} variable {SLOW_MACRO_LIBS FAST_MACRO_LIBS} {
+    foreach lib $::env($variable) {
+      if {[file tail $lib] ne "${master}_$corner.lib"} continue
+      set handle [open $lib]
+      set text [read $handle]
+      close $handle
+      if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+        error "clock_eco: $lib has no max_clock_tree_path"
+      }
+      dict set found $corner $value
+    }
+    if {![dict exists $found $corner]} { error "clock_eco: no $corner Liberty of $master in $variable" }
+  }
+  return $found
+}
+
+# The mean of the top's registers at each corner, from the sinks' present
+# times.
+proc ::clock_eco::register_means {} {
+  variable all
+  variable time
+  set registers [lmap term $all {
+    if {[[[$term getInst] getMaster] isBlock]} continue
+    set term
+  }]
+  lmap index {0 1} {
+    expr {[tcl::mathop::+ {*}[lmap term $registers { lindex $time([$term getName]) $index }]] / double([llength $registers])}
+  }
+}
+
+# How late a partition's registers stand against the top's, {slow fast} in ns.
+proc ::clock_eco::partition_late {term means} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [plain [$term getName]]] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $found core_clk slow] || ![dict exists $found core_clk fast]} {
+    error "clock_eco: core_clk does not reach [$term getName] at both corners"
+  }
+  set model [insertion [[[$term getInst] getMaster] getName]]
+  lmap corner {slow fast} mean $means {
+    expr {[dict get $found core_clk $corner] * 1e9 + [dict get $model $corner] - $mean}
+  }
+}
+proc ::clock_eco::partition_cost {late} {
+  variable partition_limit
+  expr {max(abs([lindex $late 0]) / [dict get $partition_limit slow], abs([lindex $late 1]) / [dict get $partition_limit fast])}
+}
+proc ::clock_eco::partition_report {label} {
+  set means [register_means]
+  set line [format "Partition pins %s: top registers %.3f ns at ss, %.3f at ff;" $label {*}$means]
+  foreach term [partition_terms] {
+    append line [format "  %s %+.3f %+.3f" [[$term getInst] getName] {*}[partition_late $term $means]]
+  }
+  puts $line
+}
+
+# The cost of the present state for one pin: the balance's cost with every
+# sink timed again, plus the pin's own.
+proc ::clock_eco::pin_state {term} {
+  variable all
+  measure $all
+  set late [partition_late $term [register_means]]
+  list [expr {[cost] + [partition_cost $late]}] $late
+}
+
+# The one load of a net other than dummy loads and antenna diodes, or "".
+proc ::clock_eco::only_load {net} {
+  set found {}
+  foreach term [::clock_taps::loads_of $net] {
+    set inst [$term getInst]
+    if {[::clock_taps::is_dummy $inst] || [string match *diode* [[$inst getMaster] getName]]} continue
+    lappend found $term
+  }
+  expr {[llength $found] == 1 ? [lindex $found 0] : ""}
+}
+
+# The next smaller (later) or larger (earlier) master of the cell's family.
+proc ::clock_eco::next_master {inst later} {
+  regexp {_([0-9]+)$} [[$inst getMaster] getName] - drive
+  foreach master [neighbours $inst] {
+    regexp {_([0-9]+)$} $master - size
+    if {$later ? $size < $drive : $size > $drive} { return $master }
+  }
+  return ""
+}
+
+# Each step tries one change and stops at the first that does not pay.
+proc ::clock_eco::aim_partition {term kind} {
+  variable all
+  variable partition_cell
+  variable partition_buffers
+  variable partition_steps
+  variable gain
+  lassign [pin_state $term] best late
+  set name [$term getName]
+  set added 0
+  set changes 0
+  for {set step 0} {$step < $partition_steps} {incr step} {
+    set early [expr {[lindex $late 0] < 0}]
+    set driver [::clock_taps::driver_of [$term getNet]]
+    set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+    set done 0
+    if {$inst ne "" && [::clock_taps::is_buffer $inst] && [only_load [$term getNet]] eq $term} {
+      set old [[$inst getMaster] getName]
+      set choice [next_master $inst $early]
+      if {$choice ne ""} {
+        set before [pin_slews $inst]
+        swap $inst $choice
+        lassign [pin_state $term] now now_late
+        if {$now < $best - $gain && [slew_fits $inst $before]} {
+          puts [format "Partition pin %s: %s %s -> %s, ss %+.3f -> %+.3f ns, ff %+.3f -> %+.3f, cost %.4f -> %.4f" \
+            $name [$inst getName] $old $choice [lindex $late 0] [lindex $now_late 0] [lindex $late 1] [lindex $now_late 1] $best $now]
+          set best $now
+          set late $now_late
+          set done 1
+        } else {
+          puts [format "Partition pin %s: kept %s at %s (%s: ss %+.3f ns, cost %.4f, slew %s)" \
+            $name [$inst getName] $old $choice [lindex $now_late 0] $now [expr {[slew_fits $inst $before] ? "fits" : "over"}]]
+          swap $inst $old
+          measure $all
+        }
+      }
+    }
+    if {!$done && $early && $added < $partition_buffers} {
+      set old_net [$term getNet]
+      set before {}
+      foreach load [::clock_taps::loads_of $old_net] {
+        dict set before [$load getName] [list $load [::clock_taps::slew $load]]
+      }
+      # insert_buffer appends a number to the name that it is given.
+      set wanted [::clock_taps::buffer_pin $term $partition_cell $kind]
+      ::clock_taps::update
+      set new_net [$term getNet]
+      set buffer_inst [[::clock_taps::driver_of $new_net] getInst]
+      set buffer [$buffer_inst getName]
+      if {$new_net eq $old_net || ![string match ${wanted}* $buffer]} {
+        error "clock_eco: no buffer was inserted before $name"
+      }
+      lassign [pin_state $term] now now_late
+      if {$now < $best - $gain && [slew_fits $buffer_inst $before]} {
+        puts [format "Partition pin %s: new %s (%s), ss %+.3f -> %+.3f ns, ff %+.3f -> %+.3f, cost %.4f -> %.4f" \
+          $name $buffer $partition_cell [lindex $late 0] [lindex $now_late 0] [lindex $late 1] [lindex $now_late 1] $best $now]
+        set best $now
+        set late $now_late
+        incr added
+        set done 1
+      } else {
+        puts [format "Partition pin %s: took back %s, ss %+.3f -> %+.3f ns, cost %.4f -> %.4f" \
+          $name $buffer [lindex $late 0] [lindex $now_late 0] $best $now]
+        ::clock_taps::move $term $old_net
+        odb::dbInst_destroy $buffer_inst
+        odb::dbNet_destroy $new_net
+        ::clock_taps::update
+        measure $all
+      }
+    }
+    if {!$done} break
+    incr changes
+  }
+  puts [format "Partition pin %s: ss %+.3f ns, ff %+.3f after %d changes" $name {*}$late $changes]
+}
+
+proc ::clock_eco::aim_partitions {} {
+  set kind partition
+  if {[info exists ::env(ECO_OUTPUT)] && [regexp {_([0-9]+)$} [file tail $::env(ECO_OUTPUT)] - round]} {
+    set kind partition_eco$round
+  }
+  foreach term [partition_terms] { aim_partition $term $kind }
+  measure $::clock_eco::all
+  report "after the partition pins"
+}
+
 set_propagated_clock [all_clocks]
 set ::clock_taps::parasitics extracted
 set clock_block [ord::get_db_block]
+::clock_eco::collect_sinks
+::clock_eco::measure $::clock_eco::all
+::clock_eco::partition_report "before the round's clock changes"
 ::clock_eco::mend_tree_slew [list [$clock_block findNet core_clk] [$clock_block findNet port_clk]]
 ::clock_eco::balance
+::clock_eco::partition_report "after the swaps"
+::clock_eco::aim_partitions
+::clock_eco::partition_report "after the partition pins"
