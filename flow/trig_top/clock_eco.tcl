@@ -404,16 +404,19 @@ proc ::clock_eco::mend_tree_slew {roots} {
 #
 # After the swaps each partition pin is aimed again. A pin whose driver
 # drives it alone tries that driver's next smaller master when early, or the
-# next larger when late; an early pin whose driver also drives other cells
-# gets a buffer of its own beside the pin (partition_cell), whose masters it
-# then tries in turn. A change stays if it lowers the pin's cost (the larger
-# of its misses at the two corners, each over that corner's limit) plus the
-# balance's cost by gain, and if the pins on the nets into and out of the
-# changed cell keep their slew limits (SLEW LIMITS above). A swap keeps the
-# extracted parasitics; a new
-# buffer's nets have none until the round's routing, and its input is timed
-# with no wire from the old net, so the next round's extraction measures it
-# again.
+# next larger when late; an early pin where no such swap pays gets a new
+# buffer of its own beside the pin (partition_cell), up to partition_buffers
+# a round. A change stays if it lowers the pin's cost (the larger of its
+# misses at the two corners, each over that corner's limit) plus the
+# balance's cost by gain, if the pins on the nets into and out of the
+# changed cell keep their slew limits (SLEW LIMITS above), and if the
+# sinks' skew at each corner stays within the limit less the margin, or does
+# not rise where it was above: a new buffer takes the partition pin's load
+# (0.096 pF in the routed partition's slow view) off the tree net, which
+# moves the sinks below that net. A swap keeps the extracted parasitics; a
+# new buffer's nets have none until the round's routing, and its input is
+# timed with no wire from the old net, so the next round's extraction
+# measures it again.
 namespace eval ::clock_eco {
   variable partition_limit {slow 0.25 fast 0.125}  ;# ns, the clock report's limits
   variable partition_cell sky130_fd_sc_hd__clkbuf_16
@@ -495,12 +498,25 @@ proc ::clock_eco::partition_report {label} {
 }
 
 # The cost of the present state for one pin: the balance's cost with every
-# sink timed again, plus the pin's own.
+# sink timed again, plus the pin's own; then the pin's misses and each
+# corner's range of the sinks.
 proc ::clock_eco::pin_state {term} {
   variable all
   measure $all
   set late [partition_late $term [register_means]]
-  list [expr {[cost] + [partition_cost $late]}] $late
+  list [expr {[cost ranges] + [partition_cost $late]}] $late $ranges
+}
+# A pin's buffer also changes the load on the tree net that it leaves, and
+# so the sinks below that net. The sinks' skew at each corner may not rise
+# above the limit less the margin, or rise at all where it was above.
+proc ::clock_eco::skew_fits {before after} {
+  variable limit
+  variable margin
+  foreach {corner low high} $after {old_corner old_low old_high} $before {
+    set bound [expr {[dict get $limit $corner] - [dict get $margin $corner]}]
+    if {$high - $low > max($bound, $old_high - $old_low + 0.001)} { return 0 }
+  }
+  return 1
 }
 
 # The one load of a net other than dummy loads and antenna diodes, or "".
@@ -531,7 +547,7 @@ proc ::clock_eco::aim_partition {term kind} {
   variable partition_buffers
   variable partition_steps
   variable gain
-  lassign [pin_state $term] best late
+  lassign [pin_state $term] best late ranges
   set name [$term getName]
   set added 0
   set changes 0
@@ -546,16 +562,18 @@ proc ::clock_eco::aim_partition {term kind} {
       if {$choice ne ""} {
         set before [pin_slews $inst]
         swap $inst $choice
-        lassign [pin_state $term] now now_late
-        if {$now < $best - $gain && [slew_fits $inst $before]} {
+        lassign [pin_state $term] now now_late now_ranges
+        if {$now < $best - $gain && [slew_fits $inst $before] && [skew_fits $ranges $now_ranges]} {
           puts [format "Partition pin %s: %s %s -> %s, ss %+.3f -> %+.3f ns, ff %+.3f -> %+.3f, cost %.4f -> %.4f" \
             $name [$inst getName] $old $choice [lindex $late 0] [lindex $now_late 0] [lindex $late 1] [lindex $now_late 1] $best $now]
           set best $now
           set late $now_late
+          set ranges $now_ranges
           set done 1
         } else {
-          puts [format "Partition pin %s: kept %s at %s (%s: ss %+.3f ns, cost %.4f, slew %s)" \
-            $name [$inst getName] $old $choice [lindex $now_late 0] $now [expr {[slew_fits $inst $before] ? "fits" : "over"}]]
+          puts [format "Partition pin %s: kept %s at %s (%s: ss %+.3f ns, cost %.4f, slew %s, skew %s)" \
+            $name [$inst getName] $old $choice [lindex $now_late 0] $now [expr {[slew_fits $inst $before] ? "fits" : "over"}] \
+            [expr {[skew_fits $ranges $now_ranges] ? "fits" : "over"}]]
           swap $inst $old
           measure $all
         }
@@ -576,17 +594,19 @@ proc ::clock_eco::aim_partition {term kind} {
       if {$new_net eq $old_net || ![string match ${wanted}* $buffer]} {
         error "clock_eco: no buffer was inserted before $name"
       }
-      lassign [pin_state $term] now now_late
-      if {$now < $best - $gain && [slew_fits $buffer_inst $before]} {
+      lassign [pin_state $term] now now_late now_ranges
+      if {$now < $best - $gain && [slew_fits $buffer_inst $before] && [skew_fits $ranges $now_ranges]} {
         puts [format "Partition pin %s: new %s (%s), ss %+.3f -> %+.3f ns, ff %+.3f -> %+.3f, cost %.4f -> %.4f" \
           $name $buffer $partition_cell [lindex $late 0] [lindex $now_late 0] [lindex $late 1] [lindex $now_late 1] $best $now]
         set best $now
         set late $now_late
+        set ranges $now_ranges
         incr added
         set done 1
       } else {
-        puts [format "Partition pin %s: took back %s, ss %+.3f -> %+.3f ns, cost %.4f -> %.4f" \
-          $name $buffer [lindex $late 0] [lindex $now_late 0] $best $now]
+        puts [format "Partition pin %s: took back %s, ss %+.3f -> %+.3f ns, cost %.4f -> %.4f, slew %s, skew %s" \
+          $name $buffer [lindex $late 0] [lindex $now_late 0] $best $now [expr {[slew_fits $buffer_inst $before] ? "fits" : "over"}] \
+          [expr {[skew_fits $ranges $now_ranges] ? "fits" : "over"}]]
         ::clock_taps::move $term $old_net
         odb::dbInst_destroy $buffer_inst
         odb::dbNet_destroy $new_net
