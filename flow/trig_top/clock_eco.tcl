@@ -396,11 +396,20 @@ proc ::clock_eco::mend_tree_slew {roots} {
 # top's registers. Here a partition's registers are taken at its clock pin's
 # arrival plus the insertion delay of its timing model at that corner
 # (max_clock_tree_path of the corner's Liberty), as the tree stage aims them
-# (::clock_taps::block_pins), and the top's registers at the mean of the
-# sinks above less the SRAMs' pins, as flat timing counts them. The swaps
-# above move the top's registers and leave every cell with a partition pin
-# below it alone, so without this step the partition pins stay where the
-# tree stage aimed them while the top's mean moves.
+# (::clock_taps::block_pins), plus partition_offset, and the top's
+# registers at the mean of the sinks above less the SRAMs' pins, as flat
+# timing counts them. partition_offset is flat timing's figure less this
+# estimate, each partition's mean against the top's, on run r49's routed
+# top before its ECO rounds (the rounds' own extraction, the same layout and
+# SPEF in both): -0.105 to +0.012 ns at ss (mean -0.066) and -0.116 to
+# -0.093 at ff (mean -0.108), since the model's scalar insertion is not the
+# mean of the partition's registers in the linked design. Without it, an
+# aim of the estimate at zero would leave the partitions about 0.11 ns
+# early at ff, against 0.125.
+#
+# The swaps above move the top's registers and leave every cell with a
+# partition pin below it alone, so without this step the partition pins stay
+# where the tree stage aimed them while the top's mean moves.
 #
 # After the swaps each partition pin is aimed again. A pin whose driver
 # drives it alone tries that driver's next smaller master when early, or the
@@ -419,6 +428,7 @@ proc ::clock_eco::mend_tree_slew {roots} {
 # measures it again.
 namespace eval ::clock_eco {
   variable partition_limit {slow 0.25 fast 0.125}  ;# ns, the clock report's limits
+  variable partition_offset {slow -0.066 fast -0.108} ;# ns, flat timing less the estimate
   variable partition_cell sky130_fd_sc_hd__clkbuf_16
   variable partition_buffers 3                    ;# new buffers at one pin in a round
   variable partition_steps 12                     ;# changes tried at one pin in a round
@@ -471,8 +481,10 @@ proc ::clock_eco::register_means {} {
   }
 }
 
-# How late a partition's registers stand against the top's, {slow fast} in ns.
+# How late a partition's registers stand against the top's, {slow fast} in
+# ns, as flat timing would give it.
 proc ::clock_eco::partition_late {term means} {
+  variable partition_offset
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins [plain [$term getName]]] vertices] 0]
   set found [::clock_arrival::at_vertex $vertex rise]
@@ -481,7 +493,8 @@ proc ::clock_eco::partition_late {term means} {
   }
   set model [insertion [[[$term getInst] getMaster] getName]]
   lmap corner {slow fast} mean $means {
-    expr {[dict get $found core_clk $corner] * 1e9 + [dict get $model $corner] - $mean}
+    expr {[dict get $found core_clk $corner] * 1e9 + [dict get $model $corner]
+      + [dict get $partition_offset $corner] - $mean}
   }
 }
 proc ::clock_eco::partition_cost {late} {
