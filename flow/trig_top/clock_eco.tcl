@@ -422,10 +422,12 @@ proc ::clock_eco::mend_tree_slew {roots} {
 # sinks' skew at each corner stays within the limit less the margin, or does
 # not rise where it was above: a new buffer takes the partition pin's load
 # (0.096 pF in the routed partition's slow view) off the tree net, which
-# moves the sinks below that net. A swap keeps the extracted parasitics; a
-# new buffer's nets have none until the round's routing, and its input is
-# timed with no wire from the old net, so the next round's extraction
-# measures it again.
+# moves the sinks below that net. A swap keeps the extracted parasitics;
+# after a new buffer, or one taken back, the round's extraction is read
+# again (read_parasitics), so that the old net keeps its wire and the new
+# buffer's input is timed at the end of it; the new buffer's own net has
+# none until the round's routing, and the next round's extraction measures
+# it.
 namespace eval ::clock_eco {
   variable partition_limit {slow 0.25 fast 0.125}  ;# ns, the clock report's limits
   variable partition_offset {slow -0.066 fast -0.108} ;# ns, flat timing less the estimate
@@ -532,6 +534,32 @@ proc ::clock_eco::skew_fits {before after} {
   return 1
 }
 
+# The round's parasitics, read again after a partition pin changes nets. A
+# pin that leaves a net takes that net's parasitics out of STA, so the
+# net's other loads and the new buffer's input are timed with no wire, and
+# they stay so when the pin comes back: on run r49's first round, three
+# buffers tried and taken back moved u_stripe0's estimate from -0.504 to
+# -0.671 ns at ss and the sinks' skew at ss from 0.355 to 0.452 ns, with no
+# change to the layout. Read again, the old net keeps its wire to where the
+# pin stood, and the new buffer's input is timed at its end (on r49's routed
+# top, u_stripe0's pin by 0.290 ns later with a clkbuf_16 at ss, and its
+# net's other load as before).
+proc ::clock_eco::read_parasitics {} {
+  if {[info exists ::spef_read] && $::spef_read} {
+    set pairs $::env(ECO_SPEF)
+  } elseif {[info exists ::env(ECO_RCX_RULES)] && $::env(ECO_RCX_RULES) ne ""} {
+    set pairs {}
+    foreach {corner rules} $::env(ECO_RCX_RULES) { lappend pairs $corner $::env(RESULTS_DIR)/eco_$corner.spef }
+  } else {
+    error "clock_eco: the round's parasitics come from no file that can be read again"
+  }
+  foreach {corner file} $pairs {
+    if {![file exists $file]} { error "clock_eco: $file is missing" }
+    read_spef -corner $corner $file
+  }
+  sta::worst_slack_cmd max
+}
+
 # The one load of a net other than dummy loads and antenna diodes, or "".
 proc ::clock_eco::only_load {net} {
   set found {}
@@ -600,7 +628,7 @@ proc ::clock_eco::aim_partition {term kind} {
       }
       # insert_buffer appends a number to the name that it is given.
       set wanted [::clock_taps::buffer_pin $term $partition_cell $kind]
-      ::clock_taps::update
+      read_parasitics
       set new_net [$term getNet]
       set buffer_inst [[::clock_taps::driver_of $new_net] getInst]
       set buffer [$buffer_inst getName]
@@ -623,7 +651,7 @@ proc ::clock_eco::aim_partition {term kind} {
         ::clock_taps::move $term $old_net
         odb::dbInst_destroy $buffer_inst
         odb::dbNet_destroy $new_net
-        ::clock_taps::update
+        read_parasitics
         measure $all
       }
     }
