@@ -9,12 +9,17 @@ What was run
   (22:30 to 00:32 UTC), and the steps of ``make signoff`` after its views
   step followed: ``make trig_top-finish`` built the top from synthesis, and
   the partition's sign-off ran beside it.
-- The top's first ECO round started at 02:12 on commit ``cb9e1c2``. It was
-  stopped in its clock balance, before the new partition step, when the
-  calibration below showed that the step's estimate needed flat timing's
-  offset; commit ``610245a`` adds it, and ``make trig_top-finish`` ran the
-  ECO rounds again from the routed top (5_route) at 02:22. The stages before
-  the ECO rounds are the same on ``fae37f1`` and ``610245a``.
+- The top's ECO rounds were started three times from the routed top
+  (5_route), each by ``make trig_top-finish``; the stages before them are
+  the same on every commit named here.
+
+  1. 02:12, commit ``cb9e1c2``: stopped in the first round's clock balance,
+     before the new partition step, when the calibration below showed that
+     the step's estimate needed flat timing's offset (commit ``610245a``).
+  2. 02:22, commit ``610245a``: the first round ran through its routing and
+     was stopped before the second, since its partition step had lost
+     parasitics in STA (below; commit ``cd6ef73`` mends it).
+  3. 03:27, commit ``cd6ef73``: running at this record.
 
 Partition
 ---------
@@ -72,13 +77,48 @@ the final layout, where only the ECO rounds change the clock. The ECO log
 below gives each round's estimate before its clock changes, after its swaps
 and after the new step.
 
+Second start: the first round on commit 610245a
+------------------------------------------------
+
+The round's log, from its own extraction of 5_route (the same figures as
+the first start up to its stop):
+
+.. code-block:: text
+
+   before the round's clock changes: top registers 5.276 ns at ss, 1.961 at ff
+       u_stripe0 -0.061 -0.010   u_stripe3 +0.206 +0.055
+       u_stripe2 +0.066 +0.000   u_stripe1 +0.261 +0.088
+   clock balance before:  ss 4.927 to 5.892 ns (skew 0.965), ff 1.865 to 2.152 (0.287)
+   after 6 passes:        ss 5.527 to 5.881 ns (skew 0.355), ff 2.029 to 2.153 (0.124)
+   after the swaps: top registers 5.718 ns at ss, 2.087 at ff
+       u_stripe0 -0.504 -0.136   u_stripe3 -0.236 -0.071
+       u_stripe2 -0.376 -0.126   u_stripe1 -0.182 -0.038
+
+So the swaps moved the top's registers 0.442 ns later at ss and 0.126 at
+ff, and every partition by that much against them: the cause, seen inside
+one round. The partition step then kept one clkbuf_16 at u_stripe3's pin
+(-0.225 to -0.032 ns at ss) and took back those it tried at u_stripe0,
+u_stripe2 and u_stripe1, on the sinks' skew. After it the log gave
+u_stripe0 -0.671 ns and the sinks' skew at ss 0.452 ns, with no change to
+the layout but u_stripe3's buffer: a pin that leaves a net takes that
+net's parasitics out of STA, and they stay out when it comes back, so the
+trials were timed, and the round's hold repair ran, without the wire of
+those nets. A one-off session on 5_route with the round's SPEF showed it: a
+clkbuf_16 at u_stripe0's pin gave the pin +0.194 ns and its net's other
+load -0.046 ns with the old net's parasitics gone; with the SPEF read again
+the pin stood +0.290 ns later and the other load where it was; taken back
+and read again, both stood where they started. Commit ``cd6ef73`` reads
+the round's SPEF again after each new buffer and each one taken back. The
+same session, with the top's means moved by 0.44 ns at ss and 0.13 at ff
+in its own script, took u_stripe3 from -0.234 to +0.122 ns and u_stripe2
+from -0.374 to -0.010 at ss with the sinks' figures unchanged; u_stripe0's
+buffer was refused there on slew, since that session did not set the
+tree's worst pin, which the round uses as the limit at a tree buffer's
+input.
+
 Status at this record
 ---------------------
 
-The top's ECO rounds are running on commit ``610245a``. At the start of
-the first round, with the offset, the estimate gives u_stripe0 -0.061,
-u_stripe1 +0.261, u_stripe2 +0.066 and u_stripe3 +0.206 ns at ss, and
--0.010 to +0.088 at ff, against the top's registers at 5.276 and 1.961 ns;
-the sinks span 4.927 to 5.892 ns at ss (skew 0.965) and 1.865 to 2.152 at
-ff (0.287). The partition step has not yet run on this layout, and the top
-has not been signed off.
+The third start's ECO rounds are running on commit ``cd6ef73``. The
+partition step has not yet run on this start, the top has no final layout
+from this flow, and it has not been signed off.

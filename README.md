@@ -218,22 +218,25 @@ clock-path slew is under the known issues below. The partition is
 `SIGNOFF PASS` with r35's figures.
 
 **The top's ECO rounds now aim each partition's clock pin again after
-their clock balance (commit `610245a`); the layout of that flow, run r49,
+their clock balance (commit `cd6ef73`); the layout of that flow, run r49,
 has not finished, so the last finished layout is r48's, built by the flow
 of commit `cb6c0b9`.** Its record is `runs/r49_partition_arrivals.rst`. The
 balance swaps tree masters, which moves the top's registers, and by its
-rule leaves alone every cell with a partition pin below it. Flat timing of
-r49's routed top before its ECO rounds, whose tree stage gave r48's aims,
-puts the partitions +0.017 to +0.242 ns after the top's registers at ss,
-where r48's final layout had them -0.397 to -0.173: each moved about 0.41
-ns in the rounds. Each round now estimates every partition's registers at
-its pin's arrival plus the timing model's insertion, plus flat timing's
-mean offset from that estimate on r49's routed top (-0.066 ns at ss,
--0.108 at ff), and after its swaps gives an early pin a `clkbuf_16` of its
-own, up to three a round, or its own driver the next master, while that
-brings the pin nearer and keeps the slew limits and the top's skew
-(`flow/trig_top/clock_eco.tcl`). The clock report on r49's final layout is
-the test of the mend; until then the miss stays in `signoff/pending`.
+rule leaves alone every cell with a partition pin below it. On r49's
+routed top the first round's swaps moved the top's registers 0.442 ns
+later at ss and 0.126 at ff by the round's estimate, and every partition by
+that much against them; flat timing of that routed top puts the partitions
++0.017 to +0.242 ns after the top's registers at ss, where r48's final
+layout had them -0.397 to -0.173. Each round now estimates every
+partition's registers at its pin's arrival plus the timing model's
+insertion, plus flat timing's mean offset from that estimate on r49's
+routed top (-0.066 ns at ss, -0.108 at ff), and after its swaps gives an
+early pin a `clkbuf_16` of its own, up to three a round, or its own driver
+the next master, while that brings the pin nearer and keeps the slew limits
+and the top's skew, reading the round's extraction again after each new or
+removed buffer (`flow/trig_top/clock_eco.tcl`). The clock report on r49's
+final layout is the test of the mend; until then the miss stays in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -545,7 +548,7 @@ and 0.166 at ff by the round's extraction in trial exp46, not in the flow,
 since the top must then be built again on the new partition); the
 clock report's partition arrivals at the top (run r48: `u_stripe0` and
 `u_stripe2` 0.397 and 0.363 ns before the top's registers at ss against
-0.25, after passing in runs r40 to r47; the mend of commit `610245a` is in
+0.25, after passing in runs r40 to r47; the mend of commit `cd6ef73` is in
 the flow, and its layout, run r49, has not finished); the die-area goal and the top's start density,
 which the row of SRAMs sets.
 The partition's func scan budget is 6.0 ns, which the plan now states as a
