@@ -428,7 +428,7 @@ an estimate.
      - as r27
    * - r49
      - both levels from an empty build folder: make pixel_stripe-views on fae37f1, then the steps of make signoff after it, with the partition's sign-off beside the top's flow; the top's ECO rounds on cd6ef73, which aims each partition clock pin after the clock balance and reads the round's extraction again after each new or removed buffer (started on cb9e1c2 and stopped in the first balance; started on 610245a and stopped after the first round, whose trials had lost parasitics); trial cal49: flat timing of the routed top with the ECO round's extraction
-     - partition 6_final and full sign-off: SIGNOFF PASS, 29 passed; top: in its ECO rounds at this record
+     - partition 6_final and full sign-off: SIGNOFF PASS, 29 passed; top: first ECO round of the third start routed (estimate after it: partitions -0.213 to +0.005 ns at ss, -0.046 to +0.045 at ff); second round, finish and sign-off not run to the end
      - partition +0.0005; top not yet read
      - 0
      - partition +0.150 (ff)

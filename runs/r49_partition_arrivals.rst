@@ -19,7 +19,8 @@ What was run
   2. 02:22, commit ``610245a``: the first round ran through its routing and
      was stopped before the second, since its partition step had lost
      parasitics in STA (below; commit ``cd6ef73`` mends it).
-  3. 03:27, commit ``cd6ef73``: running at this record.
+  3. 03:27, commit ``cd6ef73``: the first round ran to its end at 04:54;
+     the second was running when this record was written.
 
 Partition
 ---------
@@ -116,9 +117,49 @@ buffer was refused there on slew, since that session did not set the
 tree's worst pin, which the round uses as the limit at a tree buffer's
 input.
 
+Third start: the first round on commit cd6ef73
+----------------------------------------------
+
+The round repeated the second start's figures up to its swaps (the same
+balance, 3035 s). Its partition step, with the SPEF read again after each
+buffer:
+
+.. code-block:: text
+
+   after the swaps:        u_stripe0 -0.504 -0.136   u_stripe3 -0.236 -0.071
+                           u_stripe2 -0.376 -0.126   u_stripe1 -0.182 -0.038
+   u_stripe0  two clkbuf_16 kept (-0.504 -> -0.214 -> -0.017 at ss), a third taken back (+0.178)
+   u_stripe3  one clkbuf_16 after its own clkbuf_block_55 (-0.236 -> +0.120)
+   u_stripe2  one clkbuf_16 kept (-0.376 -> -0.013), a second taken back (+0.183)
+   u_stripe1  one clkbuf_16 taken back (-0.182 -> +0.177, no lower cost)
+   every clkbuf_8 in place of a clkbuf_16 was refused on the partition pin's slew
+   after the step:         u_stripe0 -0.017 +0.021   u_stripe3 +0.120 +0.070
+                           u_stripe2 -0.013 +0.014   u_stripe1 -0.182 -0.038
+   sinks after the step:   ss 5.527 to 5.881 ns (skew 0.355), ff 2.029 to 2.153 (0.124), as after the swaps
+
+The round then repaired slew and hold, routed the changed nets and ran its
+three antenna rounds (estimate after them: setup -0.832 ns at ss, hold
++0.071 ns at ff, no slew or capacitance pin, 0 router violations, 2
+antenna nets). The second round's own extraction of that layout, before its
+clock changes:
+
+.. code-block:: text
+
+   top registers 5.688 ns at ss, 2.075 at ff
+   u_stripe0 +0.005 +0.045   u_stripe3 -0.004 +0.017
+   u_stripe2 -0.104 -0.027   u_stripe1 -0.213 -0.046
+   sinks: ss 5.221 to 5.882 ns (skew 0.661), ff 1.921 to 2.157 (0.236)
+
+So after one round every partition stood within the limits by the
+estimate, and the routed wires had spread the top's sinks again, as they
+did on r48 (its second round began at 5.225 to 5.887 ns).
+
 Status at this record
 ---------------------
 
-The third start's ECO rounds are running on commit ``cd6ef73``. The
-partition step has not yet run on this start, the top has no final layout
-from this flow, and it has not been signed off.
+The second ECO round of the third start was running when this record was
+written, and the session ends before it, the top's finish and sign-off
+can run. The recipe of ``6_1_fill.odb`` removes both rounds' databases
+before it starts, so the next run of ``make trig_top-finish`` runs both
+rounds again from 5_route. No layout of the mended flow has been finished
+or signed off, and the clock report has not run on one.

@@ -234,9 +234,12 @@ routed top (-0.066 ns at ss, -0.108 at ff), and after its swaps gives an
 early pin a `clkbuf_16` of its own, up to three a round, or its own driver
 the next master, while that brings the pin nearer and keeps the slew limits
 and the top's skew, reading the round's extraction again after each new or
-removed buffer (`flow/trig_top/clock_eco.tcl`). The clock report on r49's
-final layout is the test of the mend; until then the miss stays in
-`signoff/pending`.
+removed buffer (`flow/trig_top/clock_eco.tcl`). After r49's first ECO
+round, the second round's extraction put every partition within -0.213 to
++0.005 ns of the top's registers at ss and -0.046 to +0.045 at ff by that
+estimate; the second round, the finish and sign-off did not run to the end
+in the session. The clock report on the mended flow's final layout is the
+test of the mend; until then the miss stays in `signoff/pending`.
 
 ## Targets and results
 
