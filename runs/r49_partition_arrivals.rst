@@ -154,10 +154,31 @@ So after one round every partition stood within the limits by the
 estimate, and the routed wires had spread the top's sinks again, as they
 did on r48 (its second round began at 5.225 to 5.887 ns).
 
+Third start: the second round's clock changes
+---------------------------------------------
+
+The second round's balance needed four passes (33 swaps) and left the
+sinks at 5.519 to 5.875 ns at ss (skew 0.356) and 2.020 to 2.143 at ff
+(0.123). Its partition step, by the round's estimate:
+
+.. code-block:: text
+
+   after the swaps:   u_stripe0 -0.016 +0.036   u_stripe3 -0.025 +0.008
+                      u_stripe2 -0.125 -0.036   u_stripe1 -0.234 -0.055
+   u_stripe1  one clkbuf_16 kept (-0.234 -> +0.124 at ss)
+   u_stripe0, u_stripe2, u_stripe3: a further clkbuf_16 taken back each
+              (+0.338, +0.229, +0.330: no lower cost); clkbuf_8 refused on slew
+   after the step:    u_stripe0 -0.016 +0.036   u_stripe3 -0.025 +0.008
+                      u_stripe2 -0.125 -0.036   u_stripe1 +0.124 +0.084
+   sinks after the step: skew 0.356 ns at ss, 0.123 at ff
+
+These figures precede the round's routing and are the estimate's, not the
+clock report's.
+
 Status at this record
 ---------------------
 
-The second ECO round of the third start was running when this record was
+The second ECO round of the third start was routing when this record was
 written, and the session ends before it, the top's finish and sign-off
 can run. The recipe of ``6_1_fill.odb`` removes both rounds' databases
 before it starts, so the next run of ``make trig_top-finish`` runs both
